@@ -1,0 +1,177 @@
+Oolite-XBS interface
+====================
+
+This document gives what is seen at the ports and registers of `xbs`, fully enough to verify the block from outside. How the block produces it is described in the specification (doc/plan.rst), whose slot and cycle terms are used here.
+
+Ports
+-----
+
+==================  =====  ===  ==========  =============================================================
+port                width  dir  clock       meaning
+==================  =====  ===  ==========  =============================================================
+clk                 1      in               core clock, 1.25 GHz
+rst_n               1      in   async       core reset, active low
+reg_clk             1      in               register port clock, 625 MHz, rising edges on every other rising edge of clk
+reg_rst_n           1      in   async       register port reset, active low
+report_data         512    in   clk         report lanes, lane p in bits 16p+15..16p
+grant_data          256    out  clk         grant lanes, lane p in bits 8p+7..8p
+select_data         192    out  clk         select lanes, lane p in bits 6p+5..6p
+slot_start          1      out  clk         high in phase 0 of every slot
+sched_ready         1      out  clk         reports are accepted and grants are meaningful
+s_axi_*             \      \    reg_clk     AXI4-Lite slave, 12-bit address, 32-bit data (signals below)
+scan_in             16     in   clk         scan chain inputs (stitched in layout)
+scan_out            16     out  clk         scan chain outputs (low in the RTL)
+scan_en             1      in   clk         scan shift enable, also the clock gates' test enable
+test_mode           1      in   static      clocks the register domain from clk for scan
+==================  =====  ===  ==========  =============================================================
+
+The AXI4-Lite signals are s_axi_awaddr (12), s_axi_awvalid, s_axi_awready, s_axi_wdata (32), s_axi_wstrb (4), s_axi_wvalid, s_axi_wready, s_axi_bresp (2), s_axi_bvalid, s_axi_bready, s_axi_araddr (12), s_axi_arvalid, s_axi_arready, s_axi_rdata (32), s_axi_rresp (2), s_axi_rvalid and s_axi_rready. There are no protection signals.
+
+Lanes
+~~~~~
+
+================  ======  ============================================================
+lane              bits    field
+================  ======  ============================================================
+report, 16 bits   15      valid
+\                 14:10   output
+\                 9:6     queue length, log-quantized (0 means an empty VOQ)
+\                 5:0     head-packet length in cells (0 is taken as 1)
+grant, 8 bits     7       valid
+\                 6       first cell of the packet
+\                 5       last cell of the packet
+\                 4:0     output
+select, 6 bits    5       valid
+\                 4:0     input
+================  ======  ============================================================
+
+Lane p of each port belongs to fabric port p. An invalid grant or select lane is all zeros.
+
+Slot behaviour
+~~~~~~~~~~~~~~
+
+- `slot_start` is high in one cycle of every 12, phase 0. The first phase 0 after the core reset is the first cycle after the reset ends (slot 0).
+- Grant and select lanes change only in phase 0 and hold for the slot.
+- A report counts for slot t when its valid bit is high, with `sched_ready` high, in a cycle of slot t. Its effect on the matching starts with the runs that read the weight matrix from phase 3 of slot t + 1.
+- Only the first report of an input in one slot is taken. Further ones are dropped and counted in REPORTS_DROPPED.
+- When a packet's first-cell grant for VOQ (i, o) is shown in slot T, reports for (i, o) presented in slots T - 1 and T are ignored and counted in REPORTS_IGNORED. The neighbor must report that VOQ again after slot T, also when it is empty.
+- A pair that is granted stays locked for as many slots as the head-packet length that was last reported for its VOQ when the commit read it. The grant lane of the input shows first in the first slot and last in the last slot (both in a one-cell packet), and the select lane of the output shows the input in every slot of the lock.
+- No input is granted two outputs, and no output selects two inputs, in one slot. A VOQ is not granted a new packet until it has been reported non-empty again after its last first-cell grant.
+- A single VOQ is granted at most one new packet every four slots.
+- The exact grants of every slot follow from the reports, the register writes and the algorithm of the specification, which the reference model implements.
+
+`sched_ready`
+~~~~~~~~~~~~~
+
+`sched_ready` falls in the cycle after a core reset begins to act and after a BIST start is accepted. It rises at a phase 0: in slot 3 after a core reset (cycle 36 after the reset ends), and at the first phase 0 after BIST ends. While it is low, reports are ignored without being counted, and grant and select lanes are all zeros. When it rises, every VOQ is empty and unarmed, and the neighbor must abandon any packet in progress and report every non-empty VOQ again.
+
+Port timing
+~~~~~~~~~~~
+
+All budgets count from the mean clock arrival at the registers.
+
+=================  =========================================================
+port               budget
+=================  =========================================================
+report_data        input delay 360 ps against clk
+grant_data         output delay 320 ps against clk
+select_data        output delay 440 ps against clk (the crossbar is across the die)
+slot_start, sched_ready   output delay 320 ps against clk
+s_axi_*            input and output delay 640 ps against reg_clk
+scan_in, scan_out  input and output delay 2,500 ps against clk at 5 ns (half the shift period)
+=================  =========================================================
+
+Registers
+---------
+
+The register port has 12-bit byte addresses and 32-bit registers. Address bits 1:0 are ignored. Byte strobes apply to every writable field. Reads of a register return zeros in its unused bits.
+
+=======  =================  ======  ==========================================================
+offset   name               access  contents
+=======  =================  ======  ==========================================================
+0x000    ID                 RO      0x5842_5300 plus SUBSCHEDULERS in bits 1:0
+0x004    CTRL               RW      bit 0 ENABLE (reset 1); bit 1 BIST_START (write 1 to start, reads 0)
+0x008    STATUS             RO      bit 0 READY, bit 1 DRAINED, bit 2 BIST_BUSY, bit 3 BIST_DONE, bit 4 INIT_BUSY
+0x00C    BIST_FAIL          RO      bit m set when SRAM m failed the last BIST
+0x010    STARVE_LIMIT       RW      bits 15:0, age in slots past which an armed VOQ is starved (reset 256)
+0x014    THRESHOLDS_LO      RW      T1 in bits 3:0 to T8 in bits 31:28 (reset 0x8765_4321)
+0x018    THRESHOLDS_HI      RW      T9 in bits 3:0 to T15 in bits 27:24 (reset 0x0FED_CBA9)
+0x020    PAIRS_COMMITTED    RO      pairs kept by commit (first-cell grants)
+0x024    PAIRS_DROPPED      RO      pairs dropped at the commit re-check
+0x028    REPORTS_DROPPED    RO      second and later reports of an input in one slot
+0x02C    REPORTS_IGNORED    RO      reports inside the ignored window
+0x030    STARVED_MARKS      RO      VOQs marked starved by the scanners
+0x040    VOQ_SELECT         RW      input in bits 4:0, output in bits 12:8 (reset 0)
+0x044    VOQ_WORD_LO        RO      bits 31:0 of the SRAM word of the selected VOQ
+0x048    VOQ_WORD_HI        RO      bits 45:32 of that word in bits 13:0
+=======  =================  ======  ==========================================================
+
+STATUS bits:
+
+- READY equals `sched_ready`.
+- DRAINED is set when every residual counter is zero, no pair waits between the re-check and the load of the counters, and no grant is shown in the current slot.
+- BIST_BUSY is set from the accepted start to the end of the test.
+- BIST_DONE is set at the end of a test and cleared by the next accepted start and by the core reset.
+- INIT_BUSY is set during the zero fill after a core reset.
+
+The five counters are 32 bits wide, wrap, and are cleared only by the core reset. Writes to read-only registers are ignored and answered OKAY.
+
+Each read of VOQ_WORD_LO or VOQ_WORD_HI makes its own SRAM read at the next free scan position, within five slots. The SRAM word layout is given in the specification. A read of a VOQ whose word changes in the same slot returns the word before or after the change; which one is free.
+
+Responses
+~~~~~~~~~
+
+=====================================================================  ========
+access                                                                 response
+=====================================================================  ========
+any mapped register, in the cases not listed below                     OKAY
+an unmapped address (read data 0, nothing written)                     SLVERR
+a write to CTRL while BIST_BUSY is set (nothing written)               SLVERR
+a write of BIST_START = 1 unless ENABLE is already 0, DRAINED and
+READY are set, and the same write leaves ENABLE at 0 (nothing written) SLVERR
+a read of VOQ_WORD_LO or VOQ_WORD_HI while READY is 0 (read data 0)    SLVERR
+an access that was raised to the core before a core reset              SLVERR
+=====================================================================  ========
+
+A write of CTRL whose byte 0 strobe is low changes nothing and is answered OKAY.
+
+Transfers
+~~~~~~~~~
+
+- The front end accepts one transfer at a time. While idle it holds awready, wready and arready high, and each channel's handshake can complete independently. A write is executed once both its address and its data have been taken.
+- When a read and a write are taken in the same `reg_clk` cycle, the write is executed first and the read returns the value after the write. A read and a write on one address otherwise take effect in the order of their handshakes.
+- A write takes effect at the second `clk` edge after the `reg_clk` edge at which the front end has both its address and its data. The response follows at least four `clk` cycles after that edge. The next transfer is taken once the response has been accepted and the core has dropped its acknowledge.
+- While the core is in reset, and while the register port is in reset or waiting after it, awready, wready and arready are low.
+
+Resets
+~~~~~~
+
+==============================  ====================================================================================
+event                           outcome
+==============================  ====================================================================================
+`rst_n` alone, in traffic       every lock, VOQ and counter is cleared, configuration returns to its reset values,
+                                the SRAMs are zero-filled, `sched_ready` is low until slot 3; the AXI port stalls while
+                                the core is in reset, and an access raised before the reset ends with SLVERR
+`reg_rst_n` alone, in traffic   the AXI port forgets its transfer in progress and takes none until the core is idle;
+                                configuration, counters and scheduling are not disturbed
+an access in the first cycle    taken by the handshake as soon as its ready is high, with the usual response
+after either reset ends
+==============================  ====================================================================================
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==================================================  =======================================================================
+case                                                outcome
+==================================================  =======================================================================
+two reports of one input in one slot                the first presented is kept, the other dropped and counted
+a report and a commit on one SRAM word              the ingest's read-modify-write (phases 0 to 2) comes first, the commit's
+                                                    (phases 7 to 9) second, in every slot
+a report and the scanner on one matrix entry        the report's write wins in that cycle; the scan marks it five slots later
+a report that empties a VOQ that a run has claimed  the VOQ is disarmed and the pair is dropped at the re-check
+a register write and read on one address            in the order of their handshakes, the write first when taken together
+a BIST start during traffic                         refused with SLVERR unless ENABLE is 0 and every lock has drained
+a write of ENABLE during BIST                       refused with SLVERR
+an indirect read during initialization or BIST      SLVERR
+accesses during either reset                        not taken (ready outputs low)
+==================================================  =======================================================================

@@ -1,0 +1,217 @@
+Oolite-XBS specification
+========================
+
+Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric. Every slot of 12 core cycles (9.6 ns at 1.25 GHz) it sets the 32x32 crossbar for one 256-byte cell time. Matching is packet-mode iterative longest-queue-first: the queue-length (QL) metric with the iterative search (IS) heuristic and round-robin contention resolution, as described in "A Comparison of Input Queuing Cell Switch Architectures", Section IV (subsections A and B, and Table I for iLQF). Outputs grant the heaviest eligible request, inputs accept the heaviest grant, and round-robin pointers break ties. A matched pair stays locked until the last cell of its packet has crossed. A guard against starvation gives every VOQ that has waited past a set number of slots the top weight.
+
+The block is one flat level, `xbs`, in ASAP7. It holds 32 single-port SRAMs (`fakeram_32x46`), one per input, with one 46-bit word per output. Ports and registers are specified in the interface document (doc/interface.rst); this document describes how the block works, cycle by cycle, and how it is built.
+
+Parameters
+----------
+
+=================  =======  ===========================================================
+name               value    meaning
+=================  =======  ===========================================================
+`SUBSCHEDULERS`    1 to 3   number of sub-schedulers K; the design is built with K = 2
+N                  32       ports (inputs and outputs)
+slot               12       core cycles per slot
+iterations         3K       iterations of one matching run
+=================  =======  ===========================================================
+
+Slot timing
+-----------
+
+A phase counter counts 0 to 11 and a 16-bit slot number counts slots, both from zero at the end of the core reset. The cycle in which the phase is 0 is marked by `slot_start`. Grants and selects change only on the clock edge that begins phase 0 and hold for the whole slot.
+
+Every state change below happens at the clock edge that ends the named cycle ("at the end of phase p"). Logic that is said to act in phase p reads state as it stands during that cycle, so it sees a change made at the end of phase p - 1 but not one made at the end of phase p.
+
+Each SRAM has one port, so every slot is divided among its users:
+
+=========================  ==========================================================
+phase                      SRAM use
+=========================  ==========================================================
+0                          ingest read
+1                          starvation scan (position 7m + 0)
+2                          ingest write
+3, 4, 5, 6                 starvation scan (positions 7m + 1 to 7m + 4)
+7                          commit read (head-packet length)
+8                          idle, so that no scan reads a word between the commit's read and write
+9                          commit write (stamp and served count)
+10, 11                     starvation scan (positions 7m + 5, 7m + 6)
+=========================  ==========================================================
+
+Here m is the slot number modulo 5, kept in its own counter. Position 7m + x scans word 7m + x in every SRAM when it is below 32. Positions 32, 33 and 34 (m = 4, phases 6, 10 and 11) scan nothing and carry indirect register reads instead. Each word is therefore scanned exactly once every five slots, and register traffic never moves the scan.
+
+The two read-modify-writes never overlap, so a commit always reads what an ingest wrote in the same slot.
+
+Report contract
+---------------
+
+A report is a snapshot of one VOQ at the link-layer neighbor: a queue length of 0 means that the VOQ is empty. A report presented in slot t (the valid bit high at the port in a cycle of slot t) reflects every grant presented up to slot t - 1. A packet leaves the neighbor's VOQ at its first-cell grant. The neighbor sends at most one report per input per slot.
+
+A report is accepted only while `sched_ready` is high in the cycle in which it is presented. It is held in its lane and ingested at phase 0 of slot t + 1. A second report from one input within one slot is dropped and counted (REPORTS_DROPPED). Of two reports in one slot the first one presented is kept.
+
+After the first-cell grant of a packet on VOQ (i, o) in slot T, reports for (i, o) presented in slots T - 1 and T can still describe that packet. They are ignored and counted (REPORTS_IGNORED). Each input keeps, in flip-flops, the outputs of the first-cell grants that commit made for it in the last two slots, and the ingest of slot c ignores a report whose output equals one of them. The rule uses no slot numbers, so it has no wrap-around. After slot T the neighbor must report the VOQ once more, even when it is empty, and that report arms or clears it.
+
+Reports presented in slot T - 2 or earlier are ingested before the commit in slot T - 1 and only change the weight of a VOQ that is still armed.
+
+Ingest
+------
+
+Each of the 32 ingest lanes owns one SRAM and one row of the weight matrix. The lane registers its report port on every clock edge, with the valid bit masked by `sched_ready` as presented in that cycle. In phases 1 to 11 a registered report moves into the lane's hold register if that is empty, and is dropped otherwise. In phase 0 the ingested report is the one in the hold register if it is valid, and otherwise the one that arrived in the port register (presented in phase 11 of the previous slot); a report in the port register that finds the hold register full is dropped. The hold register is emptied at the end of phase 0.
+
+The lane then runs a read-modify-write of word (i, o), where o is the report's output:
+
+- phase 0: ignore check against the two-slot history, and SRAM read of word o;
+- phase 1: the old word is registered;
+- phase 2: the new word is written and the weight-matrix entry (i, o) is updated.
+
+With q the reported queue length, w(q) the weight from the threshold table (below), and "armed" the state of matrix entry (i, o) in phase 2:
+
+=========  ==========================  =====================================================================
+case       weight-matrix entry         SRAM word
+=========  ==========================  =====================================================================
+q = 0      weight 0, starved 0         weight 0, head length and queue length from the report; stamp and served count kept
+q > 0      weight w(q); starved kept   weight w(q), head length and queue length from the report; stamp set to the current
+           if armed, else 0            slot if the VOQ was not armed (so that idle time never counts as waiting), else kept
+=========  ==========================  =====================================================================
+
+The threshold table holds 15 thresholds T1 to T15 of 4 bits. The weight of a non-zero queue length q is the number of thresholds that q reaches or passes (q >= Tk), but at least 1, so that a non-empty VOQ is always armed. The reset table (Tk = k) gives w(q) = q.
+
+SRAM word
+---------
+
+Each SRAM word describes VOQ (i, o), at address o of SRAM i.
+
+=========  ======  ==============================================================
+bits       field   meaning
+=========  ======  ==============================================================
+3:0        weight  weight last written by the ingest (0 after a commit)
+9:4        head    head-packet length in cells, as last reported (0 is taken as 1)
+13:10      queue   queue length code, as last reported
+29:14      stamp   slot of the last first-cell grant, or of the arming of an empty VOQ
+45:30      served  packets served, wrapping
+=========  ======  ==============================================================
+
+After the core reset every word of every SRAM is written with zero before any report is accepted, because the memories power up with random contents. The zero fill writes address a of all 32 SRAMs in cycle a (a = 0 to 31).
+
+Weight matrix
+-------------
+
+The matrix has 1,024 entries of a 4-bit weight and a starved flag, in flip-flops, because every iteration reads it whole. Row i is written only by lane i, commit and scanner i. A VOQ is armed while its weight is non-zero.
+
+When several writers meet on one entry at one clock edge, commit's clear wins over the ingest's write, which wins over the scanner's mark.
+
+The arbiters compare a 5-bit key: 31 for a starved VOQ, otherwise the weight. All starved VOQs therefore tie at the top and round-robin chooses among them, so a light starved VOQ is not held off by heavier ones that are starved too.
+
+Matching
+--------
+
+Runs
+~~~~
+
+Sub-scheduler k (0 to K - 1) starts a run at phase 6 of every slot s with s mod K = k, counted by a modulo-K slot counter from the core reset. The run makes the matching for the target slot s + K + 1. It runs 3K iterations of four cycles, so it ends at phase 5 of slot s + K, and the sub-scheduler starts its next run in the following cycle. At K = 2 two runs are always in flight, and their iterations are aligned, because every run starts at phase 6.
+
+Each run holds its matching as a matched output for each input (valid and 5 bits) and a matched flag for each output. Both are empty when the run starts.
+
+Iteration
+~~~~~~~~~
+
+Iteration j of a run occupies the four cycles from 4j after the run's start (C0 to C3). With c the slot in which C0 falls and T the run's target slot, the distance is d = T - c (1 to K + 1).
+
+C0, requests and grant candidates
+  Pair (i, o) requests when ENABLE is set, entry (i, o) is armed, the VOQ is not claimed (below), input i and output o are not matched in this run, and input i and output o are free at the target slot: their residual counters are below d. For each output the grant candidates are the requesting inputs whose key equals the largest key among its requests. Candidates and that largest key are registered.
+
+C1, grant
+  Each output grants the first candidate at or after its grant pointer, in circular order. The grant (valid, input, key) is registered.
+
+C2, accept candidates
+  For each input the accept candidates are the outputs that granted it with the largest key among those grants. They are registered.
+
+C3, accept and mask update
+  Each input accepts the first candidate at or after its accept pointer. An accept is dropped when a run with an earlier target slot accepts the same VOQ in the same cycle. The kept accepts are written into the run's matching, which masks their inputs and outputs from the next iteration on. In iteration 0 only, each kept accept (i, o) moves the grant pointer of o to i + 1 and the accept pointer of i to o + 1 (modulo 32).
+
+Each sub-scheduler has its own 32 grant pointers and 32 accept pointers, all zero after the core reset. An iteration takes exactly four cycles, from the C0 that reads the matrix to the edge at which its accepts mask the next iteration.
+
+Claims
+~~~~~~
+
+A VOQ is claimed while any run's matching holds it, or while the commit register holds it (phases 7 and 8). Every run masks claimed VOQs at C0, so a VOQ that one run accepted is not requested by another from the next iteration on, until it is committed (and disarmed) or dropped. Accepts in one cycle are resolved by target slot as above. Overlapping runs therefore never match one VOQ twice.
+
+Inputs and outputs that another run has matched but not yet committed are not masked. A pair that collides with such a commit is dropped at the re-check.
+
+Commit
+------
+
+A run's final matching stands in its matching registers during phase 6 of slot c = s + K. At the end of phase 6 it is copied into the commit register and the run's registers are cleared for the next run.
+
+- Phase 7: for each input i with a pair (i, o), SRAM i reads word o, and the pair is re-checked. It is kept when ENABLE is set, entry (i, o) is still armed, and the residual counters of input i and output o are zero. The result is registered.
+- Phase 8: the head length L is taken from the word (0 as 1). At the end of phase 8, for each kept pair, the residual counters of i and o are loaded with L, the lock registers with o and i, the first-cell flags are set, and matrix entry (i, o) is cleared (disarmed, not starved). The two-slot history of every input shifts, taking the kept output or nothing. The commit register is cleared, which ends the claims. PAIRS_COMMITTED counts the kept pairs and PAIRS_DROPPED the others.
+- Phase 9: each kept pair's word is written with weight 0, stamp c + 1 (the slot of the first-cell grant) and the served count plus one.
+- At the edge that begins phase 0 of slot c + 1 the output registers take the locks (below), six cycles after the final accept was registered.
+
+Locks and ports
+---------------
+
+A residual counter (6 bits, one for each input and one for each output) holds the number of cells still to be granted from the next slot on. At the edge that begins each phase 0, for each input i with a non-zero counter, grant port i shows (valid, first, last, output) with "first" from the first-cell flag and "last" when the counter is 1, and the counter counts down. Select port o shows (valid, input) alike. Ports without a lock show all zeros. The first-cell flags are cleared at the same edge.
+
+The free test of an iteration at distance d (counter below d) and of the re-check (counter zero) follow from this meaning of the counter.
+
+Throughput
+~~~~~~~~~~
+
+One matching of up to 32 pairs is committed every slot at any K. A single backlogged VOQ with one-cell packets can be served at most once every four slots: first-cell grant in slot T, report in slot T + 1, ingest write at phase 2 of slot T + 2, and the first C0 after it that can still request belongs to the run for slot T + 4. Permutation traffic of one-cell packets therefore gives eight pairs per slot at K = 1 to 3, and longer packets fill the slots between.
+
+Starvation guard
+----------------
+
+Scanner i reads word 7m + x of SRAM i at the scan positions above. In the next cycle it marks entry (i, o) starved when the entry is armed, the VOQ is not claimed, and the age (the current slot number minus the stamp, modulo 2^16) exceeds STARVE_LIMIT. A mark stays until the VOQ is disarmed. A starved VOQ takes the top key, ties with every other starved VOQ, and is served within a few rounds of round-robin, long before the 16-bit age could wrap.
+
+`sched_ready` and initialization
+--------------------------------
+
+`sched_ready` is low through the core reset, the zero fill and BIST. It rises at the edge that begins the first phase 0 after the zero fill or BIST has ended: after a core reset that is phase 0 of slot 3 (cycle 36). While it is low, reports are not accepted, the lanes hold nothing, the scanners do not run, and grants and selects are invalid. When it rises, the neighbor abandons any packet in progress and reports every non-empty VOQ again.
+
+BIST
+----
+
+One controller tests all 32 SRAMs in parallel with March C- and two data backgrounds: first 0x2AAA_AAAA_AAAA (alternate bits), then all zeros, so that every word ends at zero. Each background runs the six elements {any(w B); up(r B, w ~B); up(r ~B, w B); down(r B, w ~B); down(r ~B, w B); any(r B)}, one SRAM operation a cycle, 320 cycles a background and 640 for the test. Each collar compares its SRAM's read data with the expected word in the cycle after the read and sets its failure bit on a mismatch.
+
+BIST is started by a register write, which is accepted only while ENABLE is already 0, every lock has drained (STATUS.DRAINED), and `sched_ready` is high. Otherwise the write is refused with SLVERR and changes nothing. Writes to CTRL are refused while BIST runs. While BIST runs, the collars give the SRAM ports to the controller, `sched_ready` is low, and the weight matrix, the lanes and the two-slot histories are held cleared. At the end, STATUS.BIST_DONE is set and BIST_FAIL holds one bit for each SRAM that failed. Grant and accept pointers are kept.
+
+The functional path through each collar is a single multiplexer level, selected by one buffered select net.
+
+Register block
+--------------
+
+The AXI4-Lite front end runs on `reg_clk` (625 MHz). Every configuration register, counter and BIST control lives in the core domain. An access crosses by a four-phase handshake of levels: the front end raises a request with the address, write flag, data and strobes held; the core executes the access and raises an acknowledge with the read data and response held; the front end completes the AXI response and drops the request; the core drops the acknowledge. The clocks are synchronous, so each level is sampled by one register on the other side.
+
+Timing of an access:
+
+- the front end raises the request at the `reg_clk` edge at which it has both the address and the data of a write, or the address of a read;
+- the core registers the request at the next `clk` edge and executes the access in the cycle after it, so that a register write takes effect at the second `clk` edge after the handshake;
+- an indirect VOQ read waits for the next free scan position and takes its data in the cycle after it;
+- the response is valid from the second `reg_clk` edge after the core's acknowledge.
+
+Resets
+------
+
+Each domain has its own reset (`rst_n` for the core, `reg_rst_n` for the register port), asynchronous at the pin and active low. Each passes a two-stage synchronizer clocked in its own domain and is then used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The core leaves reset in the first cycle after its synchronizer's second stage rises (cycle 0 of slot 0).
+
+- A core reset alone returns every configuration register and counter to its default, clears all scheduling state, runs the zero fill and holds `sched_ready` low. The front end holds its AXI ready outputs low while the core is in reset. A request that was already raised when the core reset came is answered with SLVERR once the core is out of reset, without being executed: after its reset the core waits one cycle and treats a request that it then sees high as stale.
+- A register-domain reset alone leaves the configuration as it was. The front end drops its request and, after its reset, waits to see the acknowledge low before it accepts a transfer.
+
+Either reset therefore creates no event and loses no response, and no port accepts a transfer while the logic behind it is in reset.
+
+Test
+----
+
+In test mode (`test_mode` = 1) the register domain is clocked from `clk` through a clock multiplexer wrapper, so every scan flip-flop shifts on one clock. Scan replaces every flip-flop with an `SDFHx*` cell after the floorplan and stitches 16 chains by location after the first global placement, each within 10% of the mean length. The shift clock is 200 MHz. Clock gates are the kit's `ICGx*` cells behind a wrapper, with their test enable on `scan_en`. Scan capture (`test_mode` 1, `scan_en` 0) is timed as a mode of its own, because the register domain is then clocked from the `clk` pin through the multiplexer rather than from its balanced `reg_clk` tree.
+
+Floorplan and power
+-------------------
+
+The outline is a rectangle of aspect 1.6:1 with the long side on the south, fixed at RTL freeze at 60% starting utilization from the synthesized area, with every flip-flop counted as its scan twin and about five delay cells of hold padding budgeted on each of the 1,696 SRAM inputs. The first estimate is about 16,000 flip-flops and 66,000 other cells at K = 2, near 12,000 um2 of cells besides the 2,180 um2 of SRAM, giving about 194 x 122 um.
+
+The data flow runs from the south edge upward and back. The south band holds the pins, the 32 ingest and commit lanes, each under its own port, and the SRAMs in two rows of 16. Ports 4g to 4g + 3 (g = 0 to 7) are served by one facing pair of SRAMs in each row. A facing pair has one SRAM mirrored so that their pins, all on one edge, face a shared channel, and pairs stand back to back. A row of 16 takes 97.3 um of macro width, so the channel width is (W - 97.3 - margins) / 8. The channel carries the pin escapes, the collar multiplexers and the hold padding only. The weight matrix and the sub-schedulers fill the rest of the core, with column o above output port o and row i at its own height, so that a grant arbiter runs up its column and an accept arbiter along its row. The register block and the BIST controller sit at the west edge beside the AXI pins.
+
+The power grid has M1 and M2 rails, M5 straps over the SRAMs (whose supply pins are M4 stripes), sparse M5 and M6 straps to carry the rails up, and an M8 and M9 mesh. Signals route on M2 to M7. Static IR drop is held to 2.5% per rail with 0.9 mW in each SRAM.
