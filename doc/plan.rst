@@ -176,6 +176,8 @@ BIST
 
 One controller tests all 32 SRAMs in parallel with March C- and two data backgrounds: first 0x2AAA_AAAA_AAAA (alternate bits), then all zeros, so that every word ends at zero. Each background runs the six elements {any(w B); up(r B, w ~B); up(r ~B, w B); down(r B, w ~B); down(r ~B, w B); any(r B)}, one SRAM operation a cycle, 320 cycles a background and 640 for the test. Each collar compares its SRAM's read data with the expected word in the cycle after the read and sets its failure bit on a mismatch.
 
+BIST takes exactly 642 cycles: `bist_busy` rises at the edge at which the start is executed, stays high for 642 cycles (one to clear the failure bits, 640 SRAM operations and one last compare), and `sched_ready` falls one edge after `bist_busy` rises.
+
 BIST is started by a register write, which is accepted only while ENABLE is already 0, every lock has drained (STATUS.DRAINED), and `sched_ready` is high. Otherwise the write is refused with SLVERR and changes nothing. Writes to CTRL are refused while BIST runs. While BIST runs, the collars give the SRAM ports to the controller, `sched_ready` is low, and the weight matrix, the lanes and the two-slot histories are held cleared. At the end, STATUS.BIST_DONE is set and BIST_FAIL holds one bit for each SRAM that failed. Grant and accept pointers are kept.
 
 The functional path through each collar is a single multiplexer level, selected by one buffered select net.
@@ -195,7 +197,7 @@ Timing of an access:
 Resets
 ------
 
-Each domain has its own reset (`rst_n` for the core, `reg_rst_n` for the register port), asynchronous at the pin and active low. Each passes a two-stage synchronizer clocked in its own domain and is then used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The core leaves reset in the first cycle after its synchronizer's second stage rises (cycle 0 of slot 0).
+Each domain has its own reset (`rst_n` for the core, `reg_rst_n` for the register port), asynchronous at the pin and active low. Each passes a two-stage synchronizer clocked in its own domain and is then used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The core is in reset in every cycle in which its synchronizer's second stage is low, and every core register takes its reset value at the edge that ends such a cycle. The first cycle after the second stage rises is cycle 0, phase 0 of slot 0. `slot_start` is the registered phase-0 flag gated by the synchronized reset, so it is high in cycle 0 and low throughout the reset. An assertion of `rst_n` therefore acts at the third `clk` edge after it, when `sched_ready` and the lanes are cleared.
 
 - A core reset alone returns every configuration register and counter to its default, clears all scheduling state, runs the zero fill and holds `sched_ready` low. The front end holds its AXI ready outputs low while the core is in reset. A request that was already raised when the core reset came is answered with SLVERR once the core is out of reset, without being executed: after its reset the core waits one cycle and treats a request that it then sees high as stale.
 - A register-domain reset alone leaves the configuration as it was. The front end drops its request and, after its reset, waits to see the acknowledge low before it accepts a transfer.
