@@ -1,0 +1,18 @@
+module xbs_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  output logic reset
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // only the first stage sees the asynchronous pin
+  always_ff @(posedge clk) begin
+    first_stage <= reset_n;
+    second_stage <= first_stage;
+  end
+
+  assign reset = ~second_stage;
+
+endmodule
