@@ -1,0 +1,17 @@
+# how each stage's tool is called; the flow's scripts stay tool-neutral
+
+THREADS ?= 8
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+
+# $(call synthesize,TOP,FILELIST,SDC,NETLIST,REPORTS,PARAMETERS)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6)
+
+# $(call layout,STAGE,LOG): runs flow/STAGE.tcl from the repository root
+layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(2) 2>&1
+
+tool_versions:
+	@$(SYNTH_TOOL) --version | head -1
+	@$(LAYOUT_TOOL) -version | head -1
+.PHONY: tool_versions
