@@ -1,0 +1,86 @@
+DESIGN := xbs
+RESULTS := build/$(DESIGN)
+SUBSCHEDULERS ?= 2
+FILELIST ?= rtl/files.f
+
+include tools/tools.mk
+
+RTL_FILES = $(shell sed -e 's/\/\/.*//' -e 's/\#.*//' -e '/^[+-]/d' $(FILELIST) 2>/dev/null)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+LAYOUT_STAGES := floorplan macros pins pdn scan place
+
+all: place
+
+# each stage reruns when the content of its inputs changes, not their dates:
+# the stamp holds a hash of the inputs and the previous stage's stamp, and is rewritten only when that hash moves
+hash_inputs = cat $(1) | sha256sum | cut -c1-64
+define stamp_rule
+$(RESULTS)/$(1).stamp: FORCE $(filter %.stamp,$(2))
+	@mkdir -p $(RESULTS)
+	@new=$$$$( { $(call hash_inputs,$(2)); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$new" ]; then echo "$$$$new" > $$@; fi
+endef
+
+$(eval $(call stamp_rule,synth,$(FILELIST) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,SUBSCHEDULERS=$(SUBSCHEDULERS)))
+$(eval $(call stamp_rule,floorplan,$(RESULTS)/synth.stamp flow/floorplan.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call stamp_rule,macros,$(RESULTS)/floorplan.stamp flow/macros.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,pins,$(RESULTS)/macros.stamp flow/pins.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,pdn,$(RESULTS)/pins.stamp flow/pdn.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,scan,$(RESULTS)/pdn.stamp flow/scan.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,place,$(RESULTS)/scan.stamp flow/place.tcl flow/chains.tcl flow/settings.tcl))
+
+# synthesis
+synth: $(RESULTS)/synth.v
+$(RESULTS)/synth.v: $(RESULTS)/synth.stamp
+	$(call synthesize,$(DESIGN),$(FILELIST),constraints/func.sdc,$@.new,$(RESULTS)/synth,SUBSCHEDULERS=$(SUBSCHEDULERS)) \
+		> $(RESULTS)/synth.log 2>&1 || { tail -30 $(RESULTS)/synth.log; exit 1; }
+	mv $@.new $@
+	@grep -h "cells$$\|^area" $(RESULTS)/synth/cells.rpt $(RESULTS)/synth/area.rpt | head -2
+
+# layout stages, each from the database of the one before
+previous_floorplan := synth.v
+previous_macros := floorplan.odb
+previous_pins := macros.odb
+previous_pdn := pins.odb
+previous_scan := pdn.odb
+previous_place := scan.odb
+$(foreach stage,$(LAYOUT_STAGES),$(eval \
+$(RESULTS)/$(stage).odb: $(RESULTS)/$(stage).stamp | $(RESULTS)/$(previous_$(stage))))
+$(LAYOUT_STAGES:%=$(RESULTS)/%.odb):
+	@echo "layout: $(basename $(@F))"
+	@$(call layout,$(basename $(@F)),$(RESULTS)/$(basename $(@F)).log) \
+		|| { tail -30 $(RESULTS)/$(basename $(@F)).log; exit 1; }
+
+floorplan: $(RESULTS)/scan.odb
+place: $(RESULTS)/place.odb
+
+# constraints and taps on the placed layout
+early: $(RESULTS)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/place.def
+
+# floorplan and scan targets held against the placed layout
+check: $(RESULTS)/place.odb
+	LAYOUT_DEF=$(RESULTS)/place.def openroad -no_splash -exit tests/check_layout.tcl > $(RESULTS)/check.log 2>&1 \
+		|| { grep -v "^pass" $(RESULTS)/check.log | grep "FAIL\|Error\|check:"; exit 1; }
+	@grep "check:" $(RESULTS)/check.log
+
+# each spoiled layout in tests/cases must fail the check
+check-cases: $(RESULTS)/place.odb
+	@for case in tests/cases/*.tcl; do \
+		if LAYOUT_DEF=$(RESULTS)/place.def LAYOUT_CASE=$$case openroad -no_splash -exit tests/check_layout.tcl \
+			> $(RESULTS)/check_case.log 2>&1; then echo "$$case: passed, but must fail"; exit 1; fi; \
+		echo "$$case: $$(grep -m1 FAIL $(RESULTS)/check_case.log)"; \
+	done
+
+picture: $(RESULTS)/place.png
+$(RESULTS)/place.png: $(RESULTS)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 \
+		|| { tail -20 $(RESULTS)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:
+.PHONY: all synth floorplan place early check check-cases picture clean FORCE
+
+-include tb/tb.mk

@@ -1,0 +1,45 @@
+source flow/settings.tcl
+
+read_libraries
+read_db $results/scan.odb
+read_constraints
+
+set block [ord::get_db_block]
+
+# cells that repair may use
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_SL}
+
+# port buffers; the test inputs under case analysis need their own
+buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell $scan_enable_buffer -buffer_name ${port}_buffer -net_name ${port}_tree
+}
+
+# first placement, then the chains by location
+global_placement -timing_driven -density $place_density
+source flow/chains.tcl
+
+# drive limits, the scan enable and collar select trees included
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# setup at both corners, in both modes
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+file mkdir $results/reports
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {fanout} > $results/reports/place_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 >> $results/reports/place_$scene.rpt
+}
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+report_failing_paths -max_count 50 -file $results/reports/place_failing.json
+
+save_stage place

@@ -1,0 +1,116 @@
+# platform
+set design xbs
+set results build/$design
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set macro_master fakeram_32x46
+set macro_lef $platform/lef/$macro_master.lef
+set threshold_flavors {RVT LVT SLVT}
+set site asap7sc7p5t
+
+# modes and corners
+set timed_modes {func bist}
+set corners {slow SS fast FF}
+
+# floorplan
+# every flop is counted as its scan twin, and each SRAM input as five delay cells of hold padding
+set utilization 0.60
+set aspect_ratio 1.6
+set core_margin 1.08
+set hold_pad_cells 5
+set hold_pad_master HB1xp67_ASAP7_75t_R
+
+# macros
+# two rows of 16 along the south edge; y steps of 2.16 um keep the M4 pins on track and the rows whole
+set macro_width 6.08
+set macro_height 11.2
+set macro_grid_y 2.16
+set lower_row_band 5.4
+set middle_band 3.9
+set macro_halo_x 0.54
+set macro_halo_y 0.27
+set channel_density 30
+
+# pins
+set south_layers {M5 M7}
+set north_layers {M5 M7}
+set west_layers {M4 M6}
+set ports_per_row 32
+set lane_fields {report_data 16 grant_data 8 select_data 6}
+
+# power grid and taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set strap_pitch 10.8
+set mesh_pitch 21.6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set chain_count 16
+set chain_balance 0.10
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+
+# placement
+set place_density 0.68
+set setup_margin 10
+
+proc library_files {corner} {
+    global platform threshold_flavors macro_master
+    set folder $platform/lib/NLDM
+    set files {}
+    foreach flavor $threshold_flavors {
+        foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                         SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+            lappend files $folder/asap7sc7p5t_[format $pattern $flavor $corner]
+        }
+    }
+    lappend files $folder/$macro_master.lib
+}
+
+proc read_lefs {} {
+    global tech_lef cell_lefs macro_lef
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $macro_lef
+}
+
+proc read_libraries {} {
+    global corners
+    define_corners {*}[dict keys $corners]
+    dict for {corner kit_corner} $corners {
+        foreach file [library_files $kit_corner] { read_liberty -corner $corner $file }
+    }
+}
+
+# each mode gets a scene at both corners
+proc read_constraints {} {
+    global timed_modes corners platform
+    foreach mode $timed_modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    foreach mode [lrange $timed_modes 1 end] {
+        dict for {corner kit_corner} $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [library_files $kit_corner]
+        }
+    }
+    source $platform/setRC.tcl
+    # clock nets run on M5 and above, not at the platform's estimate of 51 ohm/um
+    set_wire_rc -clock -layer M5
+}
+
+proc load_stage {stage} {
+    global results
+    read_libraries
+    read_db $results/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global results
+    write_db $results/$stage.odb
+    write_def $results/$stage.def
+}
