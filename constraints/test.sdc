@@ -1,8 +1,9 @@
 # shared by shift.sdc and capture.sdc, which set scan_enable first
 
 # clocks
-# the register domain runs from clk through u_reg_clock_mux in test mode, so reg_clk is not defined
+# test_mode gives the register domain clk through u_reg_clock_mux; reg_clk is defined only so that its pin is constrained
 create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 24 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

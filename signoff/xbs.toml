@@ -22,6 +22,52 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# scan capture, a mode of the implementation, at the shift clock
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.024]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.024]
+
+# status outputs go to the same neighbour as the grants
+[[timing.port]]
+name = "slot_start"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "sched_ready"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.32]
+
+# scan pins: idle at speed, half the shift cycle in the test modes
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/fakeram_32x46.sv"]
