@@ -2,7 +2,6 @@ module xbs_axi_front (
   input  logic        clk,
   input  logic        reset,
   input  logic        core_reset,
-  input  logic        scan_en,
 
   // axi4-lite slave
   // address bits 1:0 select a byte within the word, which the register map ignores
@@ -71,10 +70,6 @@ module xbs_axi_front (
 
   logic [11:2] write_address;
   logic [11:2] read_address;
-  logic        write_address_clk;
-  logic        write_data_clk;
-  logic        read_address_clk;
-  logic        read_data_clk;
 
   // handshakes
   assign address_handshake = s_axi_awvalid && s_axi_awready;
@@ -135,47 +130,30 @@ module xbs_axi_front (
 
   always_ff @(posedge clk) begin
     acknowledge_sample <= acknowledge;
-    if (write_start || read_start) begin
-      request_write <= write_start;
-    end
   end
 
   // request payload
-  xbs_clock_gate u_write_address_gate (
-    .clk         (clk),
-    .enable      (address_handshake),
-    .test_enable (scan_en),
-    .gated_clk   (write_address_clk)
-  );
-
-  always_ff @(posedge write_address_clk) begin
-    write_address <= s_axi_awaddr[11:2];
+  // plain enables, because a gate behind the clock multiplexer would race the core in test mode
+  // the address is registered with the request, so that no multiplexer adds to the core's decode
+  always_ff @(posedge clk) begin
+    if (address_handshake) begin
+      write_address <= s_axi_awaddr[11:2];
+    end
+    if (data_handshake) begin
+      request_data <= s_axi_wdata;
+      request_strobes <= s_axi_wstrb;
+    end
+    if (read_handshake) begin
+      read_address <= s_axi_araddr[11:2];
+    end
+    if (write_start) begin
+      request_write <= 1'b1;
+      request_address <= address_held ? write_address : s_axi_awaddr[11:2];
+    end else if (read_start) begin
+      request_write <= 1'b0;
+      request_address <= read_pending ? read_address : s_axi_araddr[11:2];
+    end
   end
-
-  xbs_clock_gate u_write_data_gate (
-    .clk         (clk),
-    .enable      (data_handshake),
-    .test_enable (scan_en),
-    .gated_clk   (write_data_clk)
-  );
-
-  always_ff @(posedge write_data_clk) begin
-    request_data <= s_axi_wdata;
-    request_strobes <= s_axi_wstrb;
-  end
-
-  xbs_clock_gate u_read_address_gate (
-    .clk         (clk),
-    .enable      (read_handshake),
-    .test_enable (scan_en),
-    .gated_clk   (read_address_clk)
-  );
-
-  always_ff @(posedge read_address_clk) begin
-    read_address <= s_axi_araddr[11:2];
-  end
-
-  assign request_address = request_write ? write_address : read_address;
 
   // responses
   always_ff @(posedge clk) begin
@@ -196,21 +174,11 @@ module xbs_axi_front (
     end
     if (complete) begin
       error <= response_error;
+      s_axi_rdata <= response_data;
     end
   end
 
   assign s_axi_bresp = {error, 1'b0};
   assign s_axi_rresp = {error, 1'b0};
-
-  xbs_clock_gate u_read_data_gate (
-    .clk         (clk),
-    .enable      (complete),
-    .test_enable (scan_en),
-    .gated_clk   (read_data_clk)
-  );
-
-  always_ff @(posedge read_data_clk) begin
-    s_axi_rdata <= response_data;
-  end
 
 endmodule
