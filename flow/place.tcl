@@ -36,9 +36,14 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {fanout} > $results/reports/place_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 5 >> $results/reports/place_$scene.rpt
 }
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+set summary [open $results/reports/place_summary.txt w]
+foreach scene [sta::scenes] {
+    puts $summary [format "%-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %7.1f ps" [$scene name] \
+        [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+        [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+}
+close $summary
+puts [read [set summary [open $results/reports/place_summary.txt]]][close $summary]
 report_design_area
 report_failing_paths -max_count 50 -file $results/reports/place_failing.json
 
