@@ -44,6 +44,7 @@ foreach scene [sta::scenes] {
 }
 close $summary
 puts [read [set summary [open $results/reports/place_summary.txt]]][close $summary]
+foreach scene {slow bist_slow} { report_worst_paths $scene 30 $results/reports/place_paths_$scene.tsv }
 report_design_area
 report_failing_paths -max_count 50 -file $results/reports/place_failing.json
 

@@ -114,3 +114,29 @@ proc save_stage {stage} {
     write_db $results/$stage.odb
     write_def $results/$stage.def
 }
+
+# worst late paths of a scene: slack, depth, ends and the modules that their named nets belong to
+proc report_worst_paths {scene count file} {
+    set report [open $file w]
+    puts $report "slack_ps\tdepth\tstart\tend\tmodules"
+    set path_ends [find_timing_paths -path_delay max -group_path_count $count -scenes $scene -unique_paths_to_endpoint]
+    set ranked [lsort -real -index 0 [lmap path_end $path_ends { list [get_property $path_end slack] $path_end }]]
+    foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
+        set path_end [lindex $entry 1]
+        set depth 0
+        set modules {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {[sta::Pin_is_top_level_port $pin]} continue
+            if {[$pin is_driver]} { incr depth }
+            foreach net [list $name [get_full_name [get_nets -of_objects $pin]]] {
+                if {[regexp {^((?:[\w\\\[\]]+\.)+)} $net -> prefix]} { lappend modules [string trimright $prefix .] }
+            }
+        }
+        puts $report [format "%.1f\t%d\t%s\t%s\t%s" [get_property $path_end slack] $depth \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+            [join [lsort -unique $modules] " "]]
+    }
+    close $report
+}
