@@ -75,6 +75,7 @@ module xbs_csr #(
   logic        ctrl_write;
   logic        start_allowed;
   logic        ctrl_refused;
+  logic        ctrl_load;
   logic        voq_word;
   logic        indirect_start;
   logic        indirect_answer;
@@ -125,18 +126,20 @@ module xbs_csr #(
   end
 
   // control and bist start
-  // a start needs ENABLE already 0, DRAINED and READY, and must leave ENABLE at 0
-  assign ctrl_write = write && request_address == CTRL[11:2] && request_strobes[0];
+  // every CTRL write is refused during BIST, a start also unless ENABLE is already 0,
+  // DRAINED and READY are set and the write leaves ENABLE at 0
+  assign ctrl_write = write && request_address == CTRL[11:2];
   assign start_allowed = !cfg_enable && drained && sched_ready && !request_data[0];
-  assign ctrl_refused = bist_busy || (request_data[1] && !start_allowed);
-  assign bist_start = ctrl_write && !ctrl_refused && request_data[1];
+  assign ctrl_refused = bist_busy || (request_strobes[0] && request_data[1] && !start_allowed);
+  assign ctrl_load = ctrl_write && request_strobes[0] && !ctrl_refused;
+  assign bist_start = ctrl_load && request_data[1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_enable <= 1'b1;
       bist_done <= 1'b0;
     end else begin
-      if (ctrl_write && !ctrl_refused) begin
+      if (ctrl_load) begin
         cfg_enable <= request_data[0];
       end
       if (bist_start) begin
