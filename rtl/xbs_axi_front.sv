@@ -46,7 +46,6 @@ module xbs_axi_front (
   logic        read_pending;
   logic        waiting;
   logic        acknowledge_sample;
-  logic        stale;
   logic        error;
 
   logic        address_handshake;
@@ -61,7 +60,6 @@ module xbs_axi_front (
   logic        transfer_end;
 
   logic        request_next;
-  logic        stale_next;
   logic        address_held_next;
   logic        data_held_next;
   logic        read_pending_next;
@@ -81,28 +79,23 @@ module xbs_axi_front (
   assign address_taken = address_held || address_handshake;
   assign data_taken = data_held || data_handshake;
   assign write_start = address_taken && data_taken;
-  assign complete = request && acknowledge_sample && !core_reset && !stale;
+  assign complete = request && acknowledge_sample;
   assign response_done = (!s_axi_bvalid || s_axi_bready) && (!s_axi_rvalid || s_axi_rready);
   assign transfer_end = waiting && response_done && !acknowledge_sample;
   assign read_start = (read_handshake && !address_handshake && !data_handshake) || (transfer_end && read_pending);
 
-  assign request_next = write_start || read_start || (request && !complete);
+  assign request_next = write_start || read_start || (request && !acknowledge_sample);
   assign address_held_next = address_taken && !write_start;
   assign data_held_next = data_taken && !write_start;
   assign read_pending_next = (read_pending || (read_handshake && (address_handshake || data_handshake))) && !read_start;
   assign waiting_next = complete || (waiting && !transfer_end);
   assign busy_next = request_next || waiting_next;
 
-  // a core reset under a raised request makes any earlier acknowledge void
-  // the core answers such a request after its reset, once the old acknowledge has been seen low
-  assign stale_next = request && (core_reset || (stale && acknowledge_sample));
-
   // transfer state
   // waiting comes out of reset set, so that no transfer is taken before the acknowledge is seen low
   always_ff @(posedge clk) begin
     if (reset) begin
       request <= 1'b0;
-      stale <= 1'b0;
       address_held <= 1'b0;
       data_held <= 1'b0;
       read_pending <= 1'b0;
@@ -112,7 +105,6 @@ module xbs_axi_front (
       read_ready <= 1'b0;
     end else begin
       request <= request_next;
-      stale <= stale_next;
       address_held <= address_held_next;
       data_held <= data_held_next;
       read_pending <= read_pending_next;

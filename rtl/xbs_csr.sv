@@ -97,8 +97,10 @@ module xbs_csr #(
     first_cycle <= reset;
   end
 
+  // a stale answer waits for the end of the reset, so that it cannot replace an answer
+  // that the front end has already sampled the acknowledge of
   assign execute = request_sample && !acknowledge && !first_cycle && !indirect_request;
-  assign stale = request_sample && first_cycle;
+  assign stale = request_sample && first_cycle && !reset;
   assign write = execute && request_write;
   assign read = execute && !request_write;
 
