@@ -141,7 +141,7 @@ Transfers
 - The front end accepts one transfer at a time. While idle it holds awready, wready and arready high, and each channel's handshake can complete independently. A write is executed once both its address and its data have been taken.
 - When a read and a write are taken in the same `reg_clk` cycle, the write is executed first and the read returns the value after the write. A read and a write on one address otherwise take effect in the order of their handshakes.
 - A write takes effect at the second `clk` edge after the `reg_clk` edge at which the front end has both its address and its data. The response follows at least four `clk` cycles after that edge. The next transfer is taken once the response has been accepted and the core has dropped its acknowledge.
-- While the core is in reset, and while the register port is in reset or waiting after it, awready, wready and arready are low.
+- awready, wready and arready are low in every `clk` cycle in which the core is in reset, and while the register port is in reset or waiting after it. A transfer taken at the edge at which the core enters its reset is answered with SLVERR after it.
 
 Resets
 ~~~~~~

@@ -115,10 +115,12 @@ module xbs_axi_front (
     end
   end
 
-  // readies drop in the first cycle of the own reset, so that no handshake is lost to it
-  assign s_axi_awready = address_ready && !reset;
-  assign s_axi_wready = data_ready && !reset;
-  assign s_axi_arready = read_ready && !reset;
+  // readies drop in the first cycle of either reset, so that no handshake is lost to the own reset
+  // and none is taken while the core is in reset; the core's reset changes on clk edges that a
+  // registered ready would see only at the next reg_clk edge
+  assign s_axi_awready = address_ready && !reset && !core_reset;
+  assign s_axi_wready = data_ready && !reset && !core_reset;
+  assign s_axi_arready = read_ready && !reset && !core_reset;
 
   always_ff @(posedge clk) begin
     acknowledge_sample <= acknowledge;
