@@ -76,6 +76,7 @@ picture: $(RESULTS)/place.png
 $(RESULTS)/place.png: $(RESULTS)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 \
 		|| { tail -20 $(RESULTS)/picture.log; exit 1; }
+	convert $(RESULTS)/place_large.png -resize 800x $@
 
 clean:
 	rm -rf $(RESULTS)

@@ -10,4 +10,5 @@ foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4 
                  Layers/Pad Misc/Instances/names} {
     lappend hidden -display_option [list $control false]
 }
-save_image -width 800 {*}$hidden $results/place.png
+# cells under a pixel are not drawn, so the picture is drawn large and scaled down afterwards
+save_image -width 4000 {*}$hidden $results/place_large.png
