@@ -46,6 +46,7 @@ package xbs_model_pkg;
     bit        acked;
     longint    ack_edge;
     bit        stale;
+    bit        abandoned;
     bit        indirect;
     longint    first_read, last_read;
     longint    earliest, latest;
@@ -141,7 +142,6 @@ package xbs_model_pkg;
 
     // register port
     access pend[$];
-    bit port_unsure;
 
     string error;
 
@@ -574,7 +574,11 @@ package xbs_model_pkg;
 
     function void check_one(string what, access a, bit valid, bit [1:0] resp, bit [31:0] data);
       if (a == null) begin
-        if (valid && !port_unsure) flag($sformatf("%s response with no access in flight", what));
+        if (valid) flag($sformatf("%s response with no access in flight", what));
+        return;
+      end
+      if (a.abandoned) begin
+        if (valid) a.seen = 1;
         return;
       end
       if (valid && !a.seen) begin
@@ -622,10 +626,15 @@ package xbs_model_pkg;
         bit reg_reset_cycle = !reg_sync2;
         reg_sync2 = reg_sync1;
         reg_sync1 = p.reg_rst_n;
-        if (reg_reset_cycle) begin
-          foreach (pend[n])
-            if (pend[n].write && pend[n].raised >= 0 && !pend[n].acked) port_unsure = 1;
-          pend.delete();
+        // a register-port reset abandons the transfer in flight, whose response may or may not come
+        if (!p.reg_rst_n)
+          foreach (pend[n]) pend[n].abandoned = 1;
+        if (reg_reset_cycle && reg_sync2) begin
+          for (int n = 0; n < pend.size(); n++)
+            if (pend[n].abandoned) begin
+              pend.delete(n);
+              n--;
+            end
         end
       end
 

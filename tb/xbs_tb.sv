@@ -1,0 +1,1213 @@
+`timescale 1ns/1ps
+
+module xbs_tb;
+  import xbs_model_pkg::*;
+
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] CTRL = 12'h004;
+  localparam bit [11:0] STATUS = 12'h008;
+  localparam bit [11:0] BIST_FAIL = 12'h00C;
+  localparam bit [11:0] STARVE_LIMIT = 12'h010;
+  localparam bit [11:0] THRESHOLDS_LO = 12'h014;
+  localparam bit [11:0] THRESHOLDS_HI = 12'h018;
+  localparam bit [11:0] PAIRS_COMMITTED = 12'h020;
+  localparam bit [11:0] PAIRS_DROPPED = 12'h024;
+  localparam bit [11:0] REPORTS_DROPPED = 12'h028;
+  localparam bit [11:0] REPORTS_IGNORED = 12'h02C;
+  localparam bit [11:0] STARVED_MARKS = 12'h030;
+  localparam bit [11:0] VOQ_SELECT = 12'h040;
+  localparam bit [11:0] VOQ_WORD_LO = 12'h044;
+  localparam bit [11:0] VOQ_WORD_HI = 12'h048;
+
+  // clocks and resets
+  real period_ns;
+  logic clk, reg_clk, rst_n, reg_rst_n;
+  longint clk_edges;
+
+  logic [511:0] report_data;
+  wire [255:0] grant_data;
+  wire [191:0] select_data;
+  wire slot_start, sched_ready;
+  logic [11:0] awaddr, araddr;
+  logic awvalid, wvalid, bready, arvalid, rready;
+  logic [31:0] wdata;
+  logic [3:0] wstrb;
+  wire awready, wready, bvalid, arready, rvalid;
+  wire [1:0] bresp, rresp;
+  wire [31:0] rdata;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+  logic scan_en, test_mode;
+
+  xbs dut (
+    .clk(clk), .rst_n(rst_n), .reg_clk(reg_clk), .reg_rst_n(reg_rst_n),
+    .report_data(report_data), .grant_data(grant_data), .select_data(select_data),
+    .slot_start(slot_start), .sched_ready(sched_ready),
+    .s_axi_awaddr(awaddr), .s_axi_awvalid(awvalid), .s_axi_awready(awready),
+    .s_axi_wdata(wdata), .s_axi_wstrb(wstrb), .s_axi_wvalid(wvalid), .s_axi_wready(wready),
+    .s_axi_bresp(bresp), .s_axi_bvalid(bvalid), .s_axi_bready(bready),
+    .s_axi_araddr(araddr), .s_axi_arvalid(arvalid), .s_axi_arready(arready),
+    .s_axi_rdata(rdata), .s_axi_rresp(rresp), .s_axi_rvalid(rvalid), .s_axi_rready(rready),
+    .scan_in(scan_in), .scan_out(scan_out), .scan_en(scan_en), .test_mode(test_mode)
+  );
+
+  xbs_model model;
+  pins_t pins;
+  string test;
+  bit failed;
+
+  // port values of the current cycle, taken at the falling edge
+  bit cap_awready, cap_wready, cap_arready, cap_bvalid, cap_rvalid;
+  bit [1:0] cap_bresp, cap_rresp;
+  bit [31:0] cap_rdata;
+
+  // handshakes at the last rising edge, for the master
+  bit hs_aw, hs_w, hs_ar, hs_b, hs_r;
+  bit [1:0] hs_bresp, hs_rresp;
+  bit [31:0] hs_rdata;
+
+  // ---------------------------------------------------------------
+  // failure report
+
+  // +max_errors=N lists more mismatches before the run ends
+  int errors, max_errors;
+
+  function automatic void fail(string text);
+    errors++;
+    if (!failed) $display("BENCH FAIL test=%s: %s", test, text);
+    else if (errors <= max_errors) $display("xbs_tb: also %s", text);
+    failed = 1;
+    if (errors >= max_errors) begin
+      $error("BENCH FAIL: %s", text);
+      $finish;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // clocks
+
+  initial begin
+    period_ns = 0.8;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    reg_clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      reg_clk = ~reg_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // the model follows every rising edge
+
+  always @(posedge clk) begin
+    pins.rst_n = rst_n;
+    pins.reg_rst_n = reg_rst_n;
+    pins.reg_edge = (clk_edges % 2) == 0;
+    pins.report_data = report_data;
+    pins.aw_hs = pins.reg_edge && awvalid && cap_awready;
+    pins.awaddr = awaddr;
+    pins.w_hs = pins.reg_edge && wvalid && cap_wready;
+    pins.wdata = wdata;
+    pins.wstrb = wstrb;
+    pins.ar_hs = pins.reg_edge && arvalid && cap_arready;
+    pins.araddr = araddr;
+    pins.b_hs = pins.reg_edge && cap_bvalid && bready;
+    pins.r_hs = pins.reg_edge && cap_rvalid && rready;
+    hs_aw = pins.aw_hs;
+    hs_w = pins.w_hs;
+    hs_ar = pins.ar_hs;
+    hs_b = pins.b_hs;
+    hs_r = pins.r_hs;
+    if (pins.b_hs) hs_bresp = cap_bresp;
+    if (pins.r_hs) begin
+      hs_rresp = cap_rresp;
+      hs_rdata = cap_rdata;
+    end
+    clk_edges++;
+    model.clock(pins);
+  end
+
+  // ---------------------------------------------------------------
+  // comparison with the model in every cycle
+
+  longint judged_cycles;
+
+  always @(negedge clk) begin
+    cap_awready = awready === 1'b1;
+    cap_wready = wready === 1'b1;
+    cap_arready = arready === 1'b1;
+    cap_bvalid = bvalid === 1'b1;
+    cap_rvalid = rvalid === 1'b1;
+    cap_bresp = bresp;
+    cap_rresp = rresp;
+    cap_rdata = rdata;
+    if (model.known && errors < max_errors) begin
+      judged_cycles++;
+      compare_outputs();
+      model.check_responses(bvalid === 1'b1, bresp, rvalid === 1'b1, rresp, rdata);
+      if (model.error != "") begin
+        fail(model.error);
+        model.error = "";
+      end
+      neighbor_cycle();
+    end
+  end
+
+  function automatic void compare_outputs();
+    string where = $sformatf("cycle %0d slot %0d phase %0d", model.cycle, model.slot, model.phase);
+    if (slot_start !== model.slot_start()) begin
+      fail($sformatf("%s: slot_start expected %0b, seen %b", where, model.slot_start(), slot_start));
+      return;
+    end
+    if (sched_ready !== model.ready) begin
+      fail($sformatf("%s: sched_ready expected %0b, seen %b", where, model.ready, sched_ready));
+      return;
+    end
+    for (int p = 0; p < N; p++) begin
+      if (grant_data[8*p +: 8] !== model.grant[p]) begin
+        fail($sformatf("%s: grant port %0d expected %08b, seen %08b", where, p, model.grant[p], grant_data[8*p +: 8]));
+        return;
+      end
+      if (select_data[6*p +: 6] !== model.select[p]) begin
+        fail($sformatf("%s: select port %0d expected %06b, seen %06b", where, p, model.select[p],
+                       select_data[6*p +: 6]));
+        return;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // link-layer neighbor
+
+  typedef struct {
+    int slot;
+    int i;
+    int o;
+    int length;
+  } arrival_t;
+
+  typedef struct {
+    int slot;
+    int phase;
+    int i;
+    bit [15:0] lane;
+  } directed_t;
+
+  int voq[N][N][$];
+  int cells[N][N];
+  bit must_report[N][N];
+  longint report_from[N][N];
+  int last_code[N][N], last_head[N][N];
+  longint reported_in[N][N];
+  longint first_grant_in[N][N];
+  int served[N][N];
+  longint input_reported_in[N];
+  bit busy[N];
+  int busy_out[N], busy_left[N];
+  bit planned[N], plan_is_echo[N];
+  int plan_out[N], plan_phase[N];
+  bit echo_next[N];
+  int echo_out[N];
+  int extra_phase[N], extra_out[N];
+  int rr[N];
+  longint bslot;
+  bit ready_before;
+  arrival_t scheduled[$];
+  directed_t directed[$];
+
+  // traffic
+  bit arrivals_on;
+  real load;
+  int pattern;
+  int len_min, len_max;
+  int perm[N];
+  int max_packets;
+  bit echo_on;
+  int report_phase;
+  bit extra_reports;
+
+  // figures
+  bit measuring;
+  int window_slots, matched_slots, window_pairs;
+  int expected_ignored, echoes_sent, extra_sent;
+  int packets_granted;
+
+  localparam int PAT_UNIFORM = 0;
+  localparam int PAT_PERMUTATION = 1;
+  localparam int PAT_UNBALANCED = 2;
+
+  function automatic int queue_code(int n);
+    int code = 0;
+    while (n > 0 && code < 15) begin
+      code++;
+      n = n >> 1;
+    end
+    return code;
+  endfunction
+
+  function automatic void add_packet(int i, int o, int length);
+    if (voq[i][o].size() >= max_packets) return;
+    voq[i][o].push_back(length);
+    cells[i][o] += length;
+  endfunction
+
+  function automatic void schedule_packet(int slot, int i, int o, int length);
+    arrival_t a;
+    a.slot = slot;
+    a.i = i;
+    a.o = o;
+    a.length = length;
+    scheduled.push_back(a);
+  endfunction
+
+  function automatic void schedule_report(int slot, int phase, int i, int o, int queue, int head);
+    directed_t d;
+    d.slot = slot;
+    d.phase = phase;
+    d.i = i;
+    d.lane = {1'b1, 5'(o), 4'(queue), 6'(head)};
+    directed.push_back(d);
+  endfunction
+
+  function automatic int head_of(int i, int o);
+    return voq[i][o].size() ? voq[i][o][0] : 0;
+  endfunction
+
+  function automatic bit [15:0] lane_of(int i, int o);
+    return {1'b1, 5'(o), 4'(queue_code(cells[i][o])), 6'(head_of(i, o))};
+  endfunction
+
+  // a report that still describes the packet just granted
+  function automatic bit [15:0] stale_lane(int i, int o);
+    return {1'b1, 5'(o), 4'(queue_code(cells[i][o] + 3)), 6'd3};
+  endfunction
+
+  function automatic void neighbor_reset();
+    for (int i = 0; i < N; i++) begin
+      for (int o = 0; o < N; o++) begin
+        voq[i][o].delete();
+        cells[i][o] = 0;
+        must_report[i][o] = 0;
+        report_from[i][o] = 0;
+        last_code[i][o] = 0;
+        last_head[i][o] = 0;
+        reported_in[i][o] = -10;
+        first_grant_in[i][o] = -10;
+        served[i][o] = 0;
+      end
+      input_reported_in[i] = -10;
+      busy[i] = 0;
+      busy_out[i] = 0;
+      busy_left[i] = 0;
+      planned[i] = 0;
+      plan_is_echo[i] = 0;
+      plan_out[i] = 0;
+      plan_phase[i] = 0;
+      echo_next[i] = 0;
+      echo_out[i] = 0;
+      extra_phase[i] = -1;
+      extra_out[i] = 0;
+      rr[i] = 0;
+      perm[i] = (i + 5) % N;
+    end
+    scheduled.delete();
+    directed.delete();
+    bslot = 0;
+    ready_before = 0;
+    arrivals_on = 0;
+    load = 0.0;
+    pattern = PAT_UNIFORM;
+    len_min = 1;
+    len_max = 1;
+    max_packets = 24;
+    echo_on = 0;
+    report_phase = -1;
+    extra_reports = 0;
+    measuring = 0;
+    window_slots = 0;
+    matched_slots = 0;
+    window_pairs = 0;
+    expected_ignored = 0;
+    echoes_sent = 0;
+    extra_sent = 0;
+    packets_granted = 0;
+    report_data = 0;
+  endfunction
+
+  // the grants of a new slot, against the neighbor's own queues
+  function automatic void take_grants();
+    bit [31:0] outputs_used = 0;
+    int pairs = 0;
+    for (int i = 0; i < N; i++) begin
+      bit [7:0] g = grant_data[8*i +: 8];
+      int o = g[4:0];
+      if (!g[7]) begin
+        if (busy[i] && sched_ready === 1'b1)
+          fail($sformatf("slot %0d: input %0d lost its lock to output %0d with %0d cells left", model.slot, i,
+                         busy_out[i], busy_left[i]));
+        continue;
+      end
+      pairs++;
+      if (outputs_used[o]) fail($sformatf("slot %0d: output %0d granted to two inputs", model.slot, o));
+      outputs_used[o] = 1;
+      if (select_data[6*o +: 6] !== {1'b1, 5'(i)})
+        fail($sformatf("slot %0d: select of output %0d is %06b, the grant of input %0d names it", model.slot, o,
+                       select_data[6*o +: 6], i));
+      if (g[6]) begin
+        if (busy[i])
+          fail($sformatf("slot %0d: input %0d granted a new packet with %0d cells of the last one left", model.slot,
+                         i, busy_left[i]));
+        if (voq[i][o].size() == 0) begin
+          fail($sformatf("slot %0d: first-cell grant to the empty VOQ (%0d,%0d)", model.slot, i, o));
+          continue;
+        end
+        busy_left[i] = voq[i][o].pop_front();
+        cells[i][o] -= busy_left[i];
+        busy[i] = 1;
+        busy_out[i] = o;
+        must_report[i][o] = 1;
+        report_from[i][o] = bslot + 1;
+        if (reported_in[i][o] == bslot - 1) expected_ignored++;
+        first_grant_in[i][o] = bslot;
+        served[i][o]++;
+        packets_granted++;
+      end else if (!busy[i] || busy_out[i] != o) begin
+        fail($sformatf("slot %0d: grant of input %0d to output %0d for a cell that does not exist", model.slot, i, o));
+        continue;
+      end
+      busy_left[i]--;
+      if (g[5] != (busy_left[i] == 0))
+        fail($sformatf("slot %0d: input %0d shows last = %0b with %0d cells left", model.slot, i, g[5], busy_left[i]));
+      if (busy_left[i] <= 0) busy[i] = 0;
+    end
+    for (int o = 0; o < N; o++)
+      if (select_data[6*o + 5] === 1'b1 && !outputs_used[o])
+        fail($sformatf("slot %0d: output %0d selects input %0d with no grant", model.slot, o, select_data[6*o +: 5]));
+    if (measuring) begin
+      window_slots++;
+      window_pairs += pairs;
+      if (pairs > 0) matched_slots++;
+    end
+  endfunction
+
+  function automatic void arrivals();
+    real mean = (len_min + len_max) / 2.0;
+    for (int n = 0; n < scheduled.size(); n++)
+      if (scheduled[n].slot == model.slot) begin
+        add_packet(scheduled[n].i, scheduled[n].o, scheduled[n].length);
+        scheduled.delete(n);
+        n--;
+      end
+    if (!arrivals_on) return;
+    for (int i = 0; i < N; i++) begin
+      if ($urandom_range(999999) < int'(1000000.0 * load / mean)) begin
+        int o;
+        case (pattern)
+          PAT_PERMUTATION: o = perm[i];
+          PAT_UNBALANCED: o = ($urandom_range(999) < 600) ? i : (i + 1) % N;
+          default: o = $urandom_range(N - 1);
+        endcase
+        add_packet(i, o, $urandom_range(len_max, len_min));
+      end
+    end
+  endfunction
+
+  function automatic bit directed_input(int i);
+    foreach (directed[n]) if (directed[n].slot == model.slot && directed[n].i == i) return 1;
+    return 0;
+  endfunction
+
+  function automatic void plan_reports();
+    for (int i = 0; i < N; i++) begin
+      int pick = -1;
+      planned[i] = 0;
+      plan_is_echo[i] = 0;
+      if (directed_input(i)) continue;
+      if (echo_next[i]) begin
+        echo_next[i] = 0;
+        planned[i] = 1;
+        plan_is_echo[i] = 1;
+        plan_out[i] = echo_out[i];
+        plan_phase[i] = $urandom_range(11);
+        continue;
+      end
+      for (int n = 0; n < N && pick < 0; n++) begin
+        int o = (rr[i] + n) % N;
+        if (must_report[i][o] && report_from[i][o] <= bslot) pick = o;
+      end
+      for (int n = 0; n < N && pick < 0; n++) begin
+        int o = (rr[i] + n) % N;
+        if (must_report[i][o]) continue;
+        if (queue_code(cells[i][o]) != last_code[i][o] || head_of(i, o) != last_head[i][o]) pick = o;
+      end
+      if (pick >= 0) begin
+        planned[i] = 1;
+        plan_out[i] = pick;
+        plan_phase[i] = (report_phase >= 0) ? report_phase : $urandom_range(11);
+        rr[i] = (pick + 1) % N;
+      end
+    end
+  endfunction
+
+  function automatic void note_report(int i, int o);
+    reported_in[i][o] = bslot;
+    input_reported_in[i] = bslot;
+    if (first_grant_in[i][o] == bslot) expected_ignored++;
+  endfunction
+
+  function automatic void neighbor_cycle();
+    bit [511:0] lanes = 0;
+    if (model.phase == 0 && !model.in_reset) begin
+      bslot++;
+      if (sched_ready === 1'b1 && !ready_before) begin
+        // sched_ready rose: drop the packets in progress and report every queue again
+        for (int i = 0; i < N; i++) begin
+          busy[i] = 0;
+          echo_next[i] = 0;
+          extra_phase[i] = -1;
+          input_reported_in[i] = -10;
+          for (int o = 0; o < N; o++) begin
+            last_code[i][o] = 0;
+            last_head[i][o] = 0;
+            must_report[i][o] = voq[i][o].size() != 0;
+            report_from[i][o] = bslot;
+            reported_in[i][o] = -10;
+            first_grant_in[i][o] = -10;
+          end
+        end
+      end
+      ready_before = sched_ready === 1'b1;
+      take_grants();
+      arrivals();
+      plan_reports();
+    end
+    if (sched_ready !== 1'b1) begin
+      ready_before = 0;
+      report_data = 0;
+      return;
+    end
+    for (int n = 0; n < directed.size(); n++)
+      if (directed[n].slot == model.slot && directed[n].phase == model.phase) begin
+        int i = directed[n].i;
+        lanes[16*i +: 16] = directed[n].lane;
+        note_report(i, directed[n].lane[14:10]);
+        directed.delete(n);
+        n--;
+      end
+    for (int i = 0; i < N; i++) begin
+      int o;
+      if (lanes[16*i + 15]) continue;
+      if (echo_on && model.phase == 9 && model.kept_v[i] && input_reported_in[i] != bslot &&
+          !(planned[i] && plan_phase[i] >= 9)) begin
+        // a stale report of the VOQ just committed, inside its ignored window
+        o = model.kept_o[i];
+        lanes[16*i +: 16] = stale_lane(i, o);
+        note_report(i, o);
+        echoes_sent++;
+        echo_next[i] = 1;
+        echo_out[i] = o;
+        continue;
+      end
+      if (extra_phase[i] == model.phase) begin
+        // a second report in the slot, which the design must drop
+        lanes[16*i +: 16] = lane_of(i, extra_out[i]) ^ 16'h0040;
+        extra_phase[i] = -1;
+        extra_sent++;
+        continue;
+      end
+      if (!planned[i] || model.phase != plan_phase[i]) continue;
+      planned[i] = 0;
+      o = plan_out[i];
+      if (plan_is_echo[i]) begin
+        lanes[16*i +: 16] = stale_lane(i, o);
+        note_report(i, o);
+        echoes_sent++;
+        continue;
+      end
+      lanes[16*i +: 16] = lane_of(i, o);
+      last_code[i][o] = queue_code(cells[i][o]);
+      last_head[i][o] = head_of(i, o);
+      must_report[i][o] = 0;
+      note_report(i, o);
+      if (extra_reports && model.phase < 11 && $urandom_range(7) == 0) begin
+        extra_phase[i] = model.phase + 1;
+        extra_out[i] = $urandom_range(N - 1);
+      end
+    end
+    report_data = lanes;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // AXI4-Lite master, called at a falling edge
+
+  bit axi_abort;
+
+  task automatic axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp);
+    awaddr = addr;
+    wdata = data;
+    wstrb = strb;
+    awvalid = 1;
+    wvalid = 1;
+    resp = 2'bxx;
+    while (awvalid || wvalid) begin
+      @(negedge clk);
+      if (hs_aw) awvalid = 0;
+      if (hs_w) wvalid = 0;
+      if (axi_abort) begin
+        awvalid = 0;
+        wvalid = 0;
+        return;
+      end
+    end
+    do begin
+      @(negedge clk);
+      if (axi_abort) return;
+    end while (!hs_b);
+    resp = hs_bresp;
+  endtask
+
+  task automatic axi_read(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    araddr = addr;
+    arvalid = 1;
+    data = 0;
+    resp = 2'bxx;
+    while (arvalid) begin
+      @(negedge clk);
+      if (hs_ar) arvalid = 0;
+      if (axi_abort) begin
+        arvalid = 0;
+        return;
+      end
+    end
+    do begin
+      @(negedge clk);
+      if (axi_abort) return;
+    end while (!hs_r);
+    data = hs_rdata;
+    resp = hs_rresp;
+  endtask
+
+  task automatic write_reg(bit [11:0] addr, bit [31:0] data, bit [1:0] expected = OKAY);
+    bit [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp != expected)
+      fail($sformatf("write of 0x%08h to 0x%03h answered %0d, expected %0d", data, addr, resp, expected));
+  endtask
+
+  task automatic read_reg(bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    axi_read(addr, data, resp);
+  endtask
+
+  // ---------------------------------------------------------------
+  // run control
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_slot_start();
+    do @(negedge clk); while (!(model.phase == 0 && model.known && !model.in_reset));
+  endtask
+
+  task automatic slots(int n);
+    repeat (n) wait_slot_start();
+  endtask
+
+  task automatic wait_phase(int slot, int phase);
+    do @(negedge clk); while (!(model.slot == 16'(slot) && model.phase == phase && !model.in_reset));
+  endtask
+
+  task automatic wait_ready();
+    do @(negedge clk); while (sched_ready !== 1'b1);
+  endtask
+
+  task automatic wait_reset_end();
+    do @(negedge clk); while (!(model.known && !model.in_reset && model.cycle == 0));
+  endtask
+
+  task automatic core_reset(int length);
+    rst_n = 0;
+    cycles(length);
+    rst_n = 1;
+  endtask
+
+  task automatic start_up();
+    bit [31:0] id;
+    rst_n = 0;
+    reg_rst_n = 0;
+    cycles(8);
+    rst_n = 1;
+    reg_rst_n = 1;
+    wait_reset_end();
+    read_reg(ID, id);
+    if (id[31:2] != ID_BASE[31:2] || id[1:0] == 0) fail($sformatf("ID register reads 0x%08h", id));
+    if (model.K != id[1:0]) fail($sformatf("the model runs with K = %0d, ID gives %0d", model.K, id[1:0]));
+    $display("xbs_tb: %s, K = %0d, clk period %0.3f ns", test, model.K, period_ns);
+  endtask
+
+  task automatic drain_traffic();
+    arrivals_on = 0;
+    echo_on = 0;
+    extra_reports = 0;
+    slots(80);
+  endtask
+
+  // the model checks every value read against its own
+  task automatic read_counters();
+    bit [31:0] value;
+    read_reg(PAIRS_COMMITTED, value);
+    read_reg(PAIRS_DROPPED, value);
+    read_reg(REPORTS_DROPPED, value);
+    read_reg(REPORTS_IGNORED, value);
+    read_reg(STARVED_MARKS, value);
+    $display("xbs_tb: %0d pairs committed, %0d dropped, %0d reports dropped, %0d ignored, %0d marks",
+             model.pairs_committed, model.pairs_dropped, model.reports_dropped, model.reports_ignored,
+             model.starved_marks);
+  endtask
+
+  task automatic poll_status(bit [31:0] mask, bit [31:0] want, int limit, output int spent);
+    bit [31:0] value;
+    longint start = model.edges;
+    spent = 0;
+    do begin
+      read_reg(STATUS, value);
+      if (model.edges - start > limit) begin
+        fail($sformatf("STATUS 0x%08h did not reach 0x%08h under mask 0x%08h in %0d cycles", value, want, mask, limit));
+        return;
+      end
+    end while ((value & mask) != want);
+    spent = int'(model.edges - start);
+  endtask
+
+  function automatic void preload(int packets);
+    for (int i = 0; i < N; i++)
+      for (int o = 0; o < N; o++)
+        for (int n = 0; n < packets; n++) add_packet(i, o, $urandom_range(len_max, len_min));
+  endfunction
+
+  function automatic void print_figures();
+    real per_slot = window_slots ? real'(window_pairs) / window_slots : 0.0;
+    real matchings = window_slots ? real'(matched_slots) / window_slots : 0.0;
+    $display("FIGURE matchings_per_slot %0.3f", matchings);
+    $display("FIGURE pairs_per_slot %0.3f", per_slot);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    load = 1.0;
+    len_min = 1;
+    len_max = 6;
+    pattern = PAT_UNIFORM;
+    extra_reports = 1;
+    echo_on = 1;
+    preload(3);
+    arrivals_on = 1;
+    slots(60);
+    measuring = 1;
+    slots(300);
+    measuring = 0;
+    print_figures();
+    drain_traffic();
+    read_counters();
+  endtask
+
+  task automatic run_one_cell();
+    // VOQs armed before phase 6 of slots 10 and 11, which two runs in flight accept in one cycle
+    report_phase = 4;
+    schedule_packet(9, 3, 7, 1);
+    schedule_packet(10, 4, 8, 1);
+    schedule_packet(11, 9, 9, 1);
+    schedule_packet(11, 10, 9, 1);
+    wait_phase(20, 1);
+    if (served[3][7] != 1 || served[4][8] != 1 || served[9][9] != 1 || served[10][9] != 1)
+      fail($sformatf("one-cell VOQs served %0d, %0d, %0d and %0d times", served[3][7], served[4][8], served[9][9],
+                     served[10][9]));
+    report_phase = -1;
+    // hot VOQs of one-cell packets arriving at random times
+    len_min = 1;
+    len_max = 1;
+    load = 0.5;
+    arrivals_on = 1;
+    for (int n = 0; n < 200; n++) begin
+      slots(1);
+      if ($urandom_range(2) == 0) add_packet($urandom_range(3), $urandom_range(3), 1);
+    end
+    drain_traffic();
+    read_counters();
+  endtask
+
+  task automatic run_permutation();
+    real per_slot;
+    pattern = PAT_PERMUTATION;
+    for (int i = 0; i < N; i++) perm[i] = (i * 7 + 3) % N;
+    len_min = 1;
+    len_max = 1;
+    load = 1.0;
+    max_packets = 16;
+    for (int i = 0; i < N; i++) repeat (8) add_packet(i, perm[i], 1);
+    arrivals_on = 1;
+    slots(40);
+    measuring = 1;
+    slots(200);
+    measuring = 0;
+    print_figures();
+    per_slot = real'(window_pairs) / window_slots;
+    if (per_slot > 8.0) fail($sformatf("permutation gave %0.3f pairs per slot, above the bound of 8", per_slot));
+    if (per_slot < 7.9) fail($sformatf("permutation gave %0.3f pairs per slot, short of 8", per_slot));
+    drain_traffic();
+    read_counters();
+  endtask
+
+  task automatic run_ignored_window();
+    bit [31:0] value;
+    // (3,7) is granted in slot 12 and drained by it; (6,2) has a second packet behind the first
+    report_phase = 4;
+    schedule_packet(9, 3, 7, 1);
+    schedule_packet(9, 6, 2, 2);
+    schedule_packet(9, 6, 2, 1);
+    schedule_report(11, 2, 3, 7, 2, 1);
+    schedule_report(11, 11, 6, 2, 2, 2);
+    schedule_report(12, 3, 3, 7, 2, 1);
+    schedule_report(12, 10, 6, 2, 2, 2);
+    wait_phase(30, 1);
+    if (served[3][7] != 1) fail($sformatf("drained VOQ (3,7) served %0d times", served[3][7]));
+    if (served[6][2] != 2) fail($sformatf("VOQ (6,2) served %0d times, expected 2", served[6][2]));
+    report_phase = -1;
+    // random traffic with stale reports of every committed VOQ inside its window
+    echo_on = 1;
+    load = 0.8;
+    len_min = 1;
+    len_max = 3;
+    arrivals_on = 1;
+    slots(250);
+    drain_traffic();
+    read_reg(REPORTS_IGNORED, value);
+    if (value != expected_ignored)
+      fail($sformatf("REPORTS_IGNORED %0d, the neighbor sent %0d reports inside the window", value, expected_ignored));
+    $display("xbs_tb: %0d reports ignored, %0d of them stale echoes", value, echoes_sent);
+    read_counters();
+  endtask
+
+  task automatic run_starvation();
+    bit [31:0] value;
+    int light_slot = -1;
+    write_reg(STARVE_LIMIT, 4);
+    // heavy queues on output 0 from inputs 1 to 12, then a light one from input 20
+    for (int i = 1; i <= 12; i++) repeat (8) add_packet(i, 0, 1);
+    slots(3);
+    add_packet(20, 0, 1);
+    for (int n = 0; n < 200 && light_slot < 0; n++) begin
+      slots(1);
+      for (int i = 1; i <= 12; i++) if (voq[i][0].size() < 8) add_packet(i, 0, 1);
+      if (served[20][0] != 0) light_slot = n;
+    end
+    if (light_slot < 0) fail("the light VOQ behind heavy starved ones was never served");
+    $display("xbs_tb: light VOQ served %0d slots after its arrival", light_slot);
+    // a VOQ served and left idle, the heavy ones drained to empty
+    add_packet(25, 9, 2);
+    slots(150);
+    // then re-armed after a long idle time, beside a fresh one
+    add_packet(25, 9, 1);
+    add_packet(26, 9, 1);
+    slots(20);
+    load = 0.5;
+    len_min = 1;
+    len_max = 4;
+    arrivals_on = 1;
+    slots(150);
+    drain_traffic();
+    read_reg(STARVED_MARKS, value);
+    if (value == 0) fail("no VOQ was marked starved");
+    read_counters();
+  endtask
+
+  task automatic run_unbalanced();
+    pattern = PAT_UNBALANCED;
+    load = 0.9;
+    len_min = 1;
+    len_max = 8;
+    arrivals_on = 1;
+    slots(60);
+    measuring = 1;
+    slots(300);
+    measuring = 0;
+    print_figures();
+    drain_traffic();
+    read_counters();
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit [1:0] resp;
+    write_reg(STARVE_LIMIT, 16'h0033);
+    load = 0.9;
+    len_min = 1;
+    len_max = 8;
+    arrivals_on = 1;
+    slots(60);
+    // a read whose handshake comes one cycle after rst_n falls: the core is in reset before it executes it
+    do @(negedge clk); while (!((clk_edges % 2) == 1 && model.phase == 5));
+    araddr = PAIRS_COMMITTED;
+    arvalid = 1;
+    rst_n = 0;
+    @(negedge clk);
+    @(negedge clk);
+    if (hs_ar) arvalid = 0;
+    else $display("xbs_tb: the read beside the core reset was not taken at once");
+    cycles(9);
+    rst_n = 1;
+    while (arvalid || !hs_r) begin
+      if (hs_ar) arvalid = 0;
+      @(negedge clk);
+    end
+    $display("xbs_tb: the read across the core reset answered %0d", hs_rresp);
+    // an access presented in the first cycle after the reset
+    cycles(40);
+    core_reset(5);
+    wait_reset_end();
+    axi_read(STARVE_LIMIT, value, resp);
+    if (resp != OKAY || value != 256) fail($sformatf("STARVE_LIMIT after the core reset reads %0d (%0d)", value, resp));
+    wait_ready();
+    slots(100);
+    // resets in the middle of a slot and at a slot start
+    wait_phase(int'(model.slot) + 2, 7);
+    core_reset(4);
+    slots(60);
+    wait_slot_start();
+    core_reset(12);
+    wait_reset_end();
+    axi_write(STARVE_LIMIT, 32'h0000_0044, 4'hF, resp);
+    slots(80);
+    drain_traffic();
+    read_counters();
+  endtask
+
+  task automatic run_reg_reset();
+    bit [31:0] value;
+    bit [1:0] resp;
+    write_reg(STARVE_LIMIT, 16'h0123);
+    write_reg(THRESHOLDS_LO, 32'h7654_3211);
+    load = 0.9;
+    len_min = 1;
+    len_max = 6;
+    arrivals_on = 1;
+    slots(50);
+    // a read in flight when the register port resets
+    fork
+      axi_read(PAIRS_COMMITTED, value, resp);
+      begin
+        do @(negedge clk); while (!hs_ar);
+        @(negedge clk);
+        reg_rst_n = 0;
+        axi_abort = 1;
+        cycles(6);
+        reg_rst_n = 1;
+      end
+    join
+    axi_abort = 0;
+    axi_read(STARVE_LIMIT, value, resp);
+    if (resp != OKAY || value != 16'h0123)
+      fail($sformatf("STARVE_LIMIT after the register reset reads 0x%0h (%0d)", value, resp));
+    slots(40);
+    // a reset while idle, and a write presented as it ends
+    reg_rst_n = 0;
+    cycles(4);
+    reg_rst_n = 1;
+    write_reg(STARVE_LIMIT, 16'h0077);
+    read_reg(STARVE_LIMIT, value);
+    read_reg(THRESHOLDS_LO, value);
+    slots(60);
+    drain_traffic();
+    read_counters();
+  endtask
+
+  task automatic bist_run(bit expect_fault);
+    bit [31:0] value;
+    int spent;
+    int fault_port = -1;
+    void'($value$plusargs("sram_fault_port=%d", fault_port));
+    write_reg(CTRL, 0);
+    poll_status(32'h2, 32'h2, 4000, spent);
+    write_reg(CTRL, 2);
+    poll_status(32'hC, 32'h8, 2000, spent);
+    read_reg(BIST_FAIL, value);
+    if (!expect_fault && value != 0) fail($sformatf("BIST_FAIL 0x%08h on healthy memories", value));
+    if (expect_fault && value != (32'd1 << fault_port))
+      fail($sformatf("BIST_FAIL 0x%08h, expected port %0d alone", value, fault_port));
+    $display("xbs_tb: BIST over within %0d cycles of its start, BIST_FAIL 0x%08h", spent, value);
+  endtask
+
+  task automatic run_bist_pass();
+    int granted_before;
+    load = 0.8;
+    len_min = 1;
+    len_max = 6;
+    arrivals_on = 1;
+    slots(60);
+    bist_run(0);
+    wait_ready();
+    write_reg(CTRL, 1);
+    granted_before = packets_granted;
+    slots(120);
+    if (packets_granted - granted_before < 100)
+      fail($sformatf("only %0d packets granted after BIST", packets_granted - granted_before));
+    drain_traffic();
+    read_counters();
+  endtask
+
+  task automatic run_bist_fail();
+    bit [31:0] value;
+    int spent;
+    // refused while ENABLE is set, and when the same write sets it
+    write_reg(CTRL, 2, SLVERR);
+    write_reg(CTRL, 0);
+    write_reg(CTRL, 3, SLVERR);
+    write_reg(CTRL, 1);
+    // refused while long packets hold their locks
+    len_min = 30;
+    len_max = 40;
+    load = 1.0;
+    for (int i = 0; i < 8; i++) add_packet(i, i, 40);
+    arrivals_on = 1;
+    slots(20);
+    arrivals_on = 0;
+    write_reg(CTRL, 0);
+    write_reg(CTRL, 2, SLVERR);
+    // accepted once drained, then CTRL writes refused while it runs
+    poll_status(32'h2, 32'h2, 8000, spent);
+    write_reg(CTRL, 2);
+    write_reg(CTRL, 1, SLVERR);
+    write_reg(CTRL, 2, SLVERR);
+    read_reg(STATUS, value);
+    wait_ready();
+    bist_run(1);
+    wait_ready();
+    write_reg(CTRL, 1);
+    len_min = 1;
+    len_max = 4;
+    load = 0.7;
+    arrivals_on = 1;
+    slots(80);
+    drain_traffic();
+    for (int o = 0; o < 10; o++) begin
+      write_reg(VOQ_SELECT, {19'd0, 5'(o), 3'd0, 5'd5});
+      read_reg(VOQ_WORD_LO, value);
+    end
+    read_counters();
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [1:0] resp;
+    // reads while the memories are filled
+    core_reset(4);
+    wait_reset_end();
+    axi_read(STATUS, value, resp);
+    axi_read(VOQ_WORD_LO, value, resp);
+    if (resp != SLVERR) fail("an indirect read during initialization was not refused");
+    axi_read(VOQ_WORD_HI, value, resp);
+    // defaults
+    read_reg(ID, value);
+    read_reg(CTRL, value);
+    read_reg(STATUS, value);
+    read_reg(BIST_FAIL, value);
+    read_reg(STARVE_LIMIT, value);
+    read_reg(THRESHOLDS_LO, value);
+    read_reg(THRESHOLDS_HI, value);
+    read_reg(VOQ_SELECT, value);
+    wait_ready();
+    // a read and a write of one address taken together: the write goes first
+    awaddr = STARVE_LIMIT;
+    wdata = 32'h0000_1234;
+    wstrb = 4'hF;
+    araddr = STARVE_LIMIT;
+    awvalid = 1;
+    wvalid = 1;
+    arvalid = 1;
+    do begin
+      @(negedge clk);
+      if (hs_aw) awvalid = 0;
+      if (hs_w) wvalid = 0;
+      if (hs_ar) arvalid = 0;
+    end while (awvalid || wvalid || arvalid);
+    do @(negedge clk); while (!hs_r);
+    if (hs_rdata != 32'h1234) fail($sformatf("the read taken with a write returned 0x%08h", hs_rdata));
+    cycles(10);
+    // partial strobes
+    axi_write(THRESHOLDS_LO, 32'hFFFF_FFFF, 4'b0101, resp);
+    axi_write(THRESHOLDS_HI, 32'h1111_1111, 4'b1010, resp);
+    axi_write(STARVE_LIMIT, 32'hABCD_0000, 4'b0100, resp);
+    axi_write(STARVE_LIMIT, 32'h0000_0900, 4'b0010, resp);
+    axi_write(VOQ_SELECT, 32'h0000_1F1F, 4'b0010, resp);
+    axi_write(CTRL, 32'h0000_0000, 4'b1110, resp);
+    axi_write(CTRL, 32'h0000_0000, 4'b0000, resp);
+    read_reg(THRESHOLDS_LO, value);
+    read_reg(THRESHOLDS_HI, value);
+    read_reg(STARVE_LIMIT, value);
+    read_reg(VOQ_SELECT, value);
+    read_reg(CTRL, value);
+    // read-only and unmapped addresses, and the low address bits
+    write_reg(ID, 32'hFFFF_FFFF);
+    write_reg(STATUS, 32'hFFFF_FFFF);
+    write_reg(BIST_FAIL, 32'hFFFF_FFFF);
+    write_reg(PAIRS_COMMITTED, 32'hFFFF_FFFF);
+    write_reg(REPORTS_IGNORED, 32'hFFFF_FFFF);
+    write_reg(VOQ_WORD_LO, 32'hFFFF_FFFF);
+    write_reg(VOQ_WORD_HI, 32'hFFFF_FFFF);
+    write_reg(12'h01C, 32'h1, SLVERR);
+    write_reg(12'h034, 32'h1, SLVERR);
+    write_reg(12'h04C, 32'h1, SLVERR);
+    write_reg(12'hFFC, 32'h1, SLVERR);
+    axi_read(12'h01C, value, resp);
+    axi_read(12'h03C, value, resp);
+    axi_read(12'h800, value, resp);
+    axi_read(12'hFFF, value, resp);
+    axi_read(12'h013, value, resp);
+    axi_read(12'h001, value, resp);
+    read_reg(ID, value);
+    read_reg(PAIRS_COMMITTED, value);
+    // thresholds of our own, then traffic whose weights follow them, with stalled responses
+    write_reg(THRESHOLDS_LO, 32'h4433_2211);
+    write_reg(THRESHOLDS_HI, 32'h0FED_A976);
+    write_reg(STARVE_LIMIT, 40);
+    load = 0.9;
+    len_min = 1;
+    len_max = 5;
+    arrivals_on = 1;
+    fork
+      begin
+        for (int n = 0; n < 80; n++) begin
+          @(negedge clk);
+          bready = $urandom_range(2) == 0;
+          rready = $urandom_range(2) == 0;
+        end
+        bready = 1;
+        rready = 1;
+      end
+      begin
+        read_reg(REPORTS_DROPPED, value);
+        write_reg(VOQ_SELECT, {19'd0, 5'd3, 3'd0, 5'd2});
+        read_reg(VOQ_SELECT, value);
+        read_reg(VOQ_WORD_LO, value);
+      end
+    join
+    bready = 1;
+    rready = 1;
+    slots(100);
+    // indirect reads of VOQ words, during traffic and after it
+    for (int n = 0; n < 8; n++) begin
+      write_reg(VOQ_SELECT, {19'd0, 5'($urandom_range(N - 1)), 3'd0, 5'($urandom_range(N - 1))});
+      read_reg(VOQ_WORD_LO, value);
+      read_reg(VOQ_WORD_HI, value);
+    end
+    drain_traffic();
+    for (int n = 0; n < 6; n++) begin
+      write_reg(VOQ_SELECT, {19'd0, 5'($urandom_range(N - 1)), 3'd0, 5'($urandom_range(N - 1))});
+      read_reg(VOQ_WORD_LO, value);
+      read_reg(VOQ_WORD_HI, value);
+    end
+    read_counters();
+  endtask
+
+  // a VOQ served in slot 100, reported again once the slot number has wrapped to 98
+  task automatic run_wrap();
+    report_phase = 3;
+    schedule_packet(97, 3, 7, 1);
+    wait_phase(101, 0);
+    if (served[3][7] != 1 || first_grant_in[3][7] != bslot - 1)
+      fail("VOQ (3,7) was not served in slot 100");
+    wait_phase(90, 0);
+    schedule_packet(98, 3, 7, 1);
+    wait_phase(110, 0);
+    if (served[3][7] != 2) fail("VOQ (3,7), reported after the slot number wrapped, was not served");
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------
+  // main
+
+  initial begin
+    rst_n = 0;
+    reg_rst_n = 0;
+    report_data = 0;
+    awaddr = 0;
+    awvalid = 0;
+    wdata = 0;
+    wstrb = 0;
+    wvalid = 0;
+    bready = 1;
+    araddr = 0;
+    arvalid = 0;
+    rready = 1;
+    scan_in = 0;
+    scan_en = 0;
+    test_mode = 0;
+    clk_edges = 0;
+    judged_cycles = 0;
+    failed = 0;
+    errors = 0;
+    max_errors = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    axi_abort = 0;
+    cap_awready = 0;
+    cap_wready = 0;
+    cap_arready = 0;
+    cap_bvalid = 0;
+    cap_rvalid = 0;
+    hs_aw = 0;
+    hs_w = 0;
+    hs_ar = 0;
+    hs_b = 0;
+    hs_r = 0;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    model = new(2);
+    neighbor_reset();
+
+    start_up();
+    wait_ready();
+    case (test)
+      "workload": run_workload();
+      "one_cell": run_one_cell();
+      "permutation": run_permutation();
+      "ignored_window": run_ignored_window();
+      "starvation": run_starvation();
+      "unbalanced": run_unbalanced();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "bist_pass": run_bist_pass();
+      "bist_fail": run_bist_fail();
+      "registers": run_registers();
+      "wrap": run_wrap();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    cycles(40);
+    if (failed) begin
+      $error("BENCH FAIL: %0d mismatches", errors);
+    end else begin
+      $display("xbs_tb: %0d cycles judged, %0d packets granted", judged_cycles, packets_granted);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    string name;
+    limit = 200000;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (name == "wrap") limit = 900000;
+    wait (clk_edges > limit);
+    fail($sformatf("watchdog after %0d cycles", limit));
+  end
+
+endmodule
