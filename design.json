@@ -1,0 +1,84 @@
+{
+  "top": "xbs",
+  "files": [
+    "rtl/xbs_clock_gate.sv",
+    "rtl/xbs_sram.sv",
+    "rtl/xbs_reset_sync.sv",
+    "rtl/xbs_clock_mux.sv",
+    "rtl/xbs_test_buffer.sv",
+    "rtl/xbs_sram_collar.sv",
+    "rtl/xbs_bist.sv",
+    "rtl/xbs_axi_front.sv",
+    "rtl/xbs_csr.sv",
+    "rtl/xbs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xbs_tb",
+    "files": [
+      "tb/xbs_model.sv",
+      "tb/fakeram_32x46.sv",
+      "tb/xbs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=one_cell",
+      "+test=permutation",
+      "+test=ignored_window",
+      "+test=starvation",
+      "+test=unbalanced",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=bist_pass",
+      "+test=bist_fail +sram_fault_port=5 +sram_fault_addr=7 +sram_fault_bit=3 +sram_fault_value=1",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/xbs_model.sv",
+  "macros": [
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_matchings_per_slot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
