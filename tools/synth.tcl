@@ -6,7 +6,7 @@ set_thread_count 8
 
 # libraries
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
 }
 read_liberty $lib_dir/fakeram_32x46.lib
