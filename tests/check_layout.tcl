@@ -26,6 +26,7 @@ set target_signal_layers M2-M7
 set target_chains 16
 set target_balance 0.10
 set sram_count 32
+set target_slvt_share 0.28
 
 # flow settings against the targets
 expect {$utilization == $target_utilization} "starting utilization is [expr {100 * $utilization}]%"
@@ -54,6 +55,17 @@ foreach inst [$block getInsts] {
 set used [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
 expect {$used >= $target_utilization - 0.05 && $used <= $target_utilization + 0.15} \
     [format "placed utilization %.1f%% (planned start %.0f%%)" [expr {100 * $used}] [expr {100 * $target_utilization}]]
+
+# threshold flavors
+set slvt 0
+set logic 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+expect {$slvt <= $target_slvt_share * $logic} [format "SLVT cells %.1f%% of %d" [expr {100.0 * $slvt / $logic}] $logic]
 
 # pins: sides, layers and the south order
 set edges {}
@@ -245,7 +257,7 @@ set enabled 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm SE] getNet]
-    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} { if {[[lindex [$net getBTerms] 0] getName] eq "scan_en"} { incr enabled }; break }
         set driver NULL
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
