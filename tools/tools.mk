@@ -10,8 +10,3 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6)
 
 # $(call layout,STAGE,LOG): runs flow/STAGE.tcl from the repository root
 layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(2) 2>&1
-
-tool_versions:
-	@$(SYNTH_TOOL) --version | head -1
-	@$(LAYOUT_TOOL) -version | head -1
-.PHONY: tool_versions
