@@ -457,8 +457,11 @@ package xbs_model_pkg;
         r.addr = p.araddr;
         r.indirect = is_indirect(p.araddr);
         // taken with a write in one cycle: the write goes first, the read follows at a time of the port's choosing
-        if (w != null && w.raised == edges) r.queued = 1;
-        else raise(r);
+        // nested, since Verilator does not cut && short on a null handle
+        r.queued = 0;
+        if (w != null)
+          if (w.raised == edges) r.queued = 1;
+        if (!r.queued) raise(r);
         pend.push_back(r);
       end
     endfunction
@@ -567,7 +570,8 @@ package xbs_model_pkg;
         if (pend[n].write && w == null && pend[n].raised >= 0) w = pend[n];
         if (!pend[n].write && r == null && (pend[n].raised >= 0 || pend[n].queued)) r = pend[n];
       end
-      if (r != null && rvalid && !r.seen && r.addr[11:2] == 0) adopt_id(rdata);
+      if (r != null)
+        if (rvalid && !r.seen && r.addr[11:2] == 0) adopt_id(rdata);
       check_one("write", w, bvalid, bresp, 0);
       check_one("read", r, rvalid, rresp, rdata);
     endfunction
