@@ -1,0 +1,206 @@
+module xbs_lane (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        clear,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] phase,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ready,
+  input  logic [15:0] report,
+  input  logic [59:0] thresholds,
+  input  logic [15:0] slot,
+  input  logic [15:0] next_slot,
+  input  logic        fill,
+  input  logic [4:0]  fill_address,
+  input  logic        probe_read,
+  input  logic [4:0]  probe_address,
+  input  logic        scan_check,
+  input  logic [31:0] scan_column,
+  input  logic [15:0] stale_bound,
+  input  logic        stale_wraps,
+  input  logic        starve_off,
+  input  logic        commit_valid,
+  input  logic [4:0]  commit_output,
+  input  logic        commit_kept,
+  input  logic [31:0] armed,
+  input  logic [31:0] starved,
+  input  logic [31:0] claimed,
+  output logic        ingest_write,
+  output logic [4:0]  ingest_output,
+  output logic [3:0]  ingest_weight,
+  output logic        ingest_keep,
+  output logic        mark,
+  output logic        sram_ce,
+  output logic        sram_we,
+  output logic [4:0]  sram_addr,
+  output logic [45:0] sram_wdata,
+  input  logic [45:4] sram_rdata,
+  output logic [5:0]  head_length,
+  output logic        report_dropped,
+  output logic        report_ignored,
+  output logic        mark_set
+);
+
+  // port register
+  logic        port_valid;
+  logic [14:0] port_report;
+
+  always_ff @(posedge clk) begin
+    port_valid <= report[15] & ready & ~clear;
+    port_report <= report[14:0];
+  end
+
+  // hold register, emptied by the ingest
+  logic        hold_valid;
+  logic [14:0] hold_report;
+  logic        hold_clk;
+
+  always_ff @(posedge clk) begin
+    hold_valid <= ~clear & ~phase[0] & (hold_valid | port_valid);
+    report_dropped <= port_valid & hold_valid;
+  end
+
+  xbs_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (port_valid & ~hold_valid & ~phase[0]),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_report <= port_report;
+  end
+
+  // ignore history of first-cell grants
+  logic [1:0]      history_valid;
+  logic [1:0][4:0] history_output;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      history_valid <= '0;
+    end else if (phase[8]) begin
+      history_valid <= {history_valid[0], commit_kept};
+      history_output <= {history_output[0], commit_output};
+    end
+  end
+
+  // phase 0 ingest choice
+  logic        selected_valid;
+  logic [14:0] selected;
+  logic        selected_ignored;
+
+  assign selected_valid = hold_valid | port_valid;
+  assign selected = hold_valid ? hold_report : port_report;
+  assign selected_ignored = history_valid[0] && history_output[0] == selected[14:10] ||
+                            history_valid[1] && history_output[1] == selected[14:10];
+
+  logic        ingest_valid;
+  logic        ingest_ignored;
+  logic [14:0] ingest_report;
+  logic        ingest_clk;
+
+  xbs_clock_gate u_ingest_gate (
+    .clk         (clk),
+    .enable      (phase[0] | clear),
+    .test_enable (scan_en),
+    .gated_clk   (ingest_clk)
+  );
+
+  always_ff @(posedge ingest_clk) begin
+    ingest_valid <= selected_valid & ~clear;
+    ingest_ignored <= selected_ignored;
+    ingest_report <= selected;
+  end
+
+  assign report_ignored = phase[1] & ingest_valid & ingest_ignored;
+
+  // weight from the threshold table
+  logic [3:0] queue;
+  logic [3:0] reached;
+
+  assign queue = ingest_report[9:6];
+
+  always_comb begin
+    reached = '0;
+    for (int k = 0; k < 15; k++) begin
+      reached = reached + 4'(queue >= thresholds[4 * k +: 4]);
+    end
+  end
+
+  assign ingest_write = phase[2] & ingest_valid & ~ingest_ignored;
+  assign ingest_output = ingest_report[14:10];
+  assign ingest_keep = queue != 4'd0;
+  assign ingest_weight = !ingest_keep ? 4'd0 : reached == 4'd0 ? 4'd1 : reached;
+
+  // word register, shared by the ingest and the commit
+  logic [45:4] word;
+  logic        word_clk;
+
+  xbs_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (phase[1] & ingest_valid & ~ingest_ignored | phase[8] & commit_kept),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= sram_rdata;
+  end
+
+  // an empty voq that gets armed starts waiting now
+  logic        restamp;
+  logic [45:0] ingest_word;
+  logic [45:0] commit_word;
+
+  assign restamp = ingest_keep & ~armed[ingest_output];
+  assign ingest_word = {word[45:30], restamp ? slot : word[29:14], ingest_report[9:0], ingest_weight};
+  assign commit_word = {word[45:30] + 16'd1, next_slot, word[13:4], 4'd0};
+
+  assign head_length = sram_rdata[9:4] == 6'd0 ? 6'd1 : sram_rdata[9:4];
+
+  // sram port
+  always_comb begin
+    sram_ce = probe_read;
+    sram_we = 1'b0;
+    sram_addr = probe_address;
+    if (fill) begin
+      sram_ce = 1'b1;
+      sram_we = 1'b1;
+      sram_addr = fill_address;
+    end else if (phase[0]) begin
+      sram_ce = selected_valid;
+      sram_addr = selected[14:10];
+    end else if (phase[2]) begin
+      sram_ce = ingest_write;
+      sram_we = ingest_write;
+      sram_addr = ingest_output;
+    end else if (phase[7]) begin
+      sram_ce = commit_valid;
+      sram_addr = commit_output;
+    end else if (phase[9]) begin
+      sram_ce = commit_kept;
+      sram_we = commit_kept;
+      sram_addr = commit_output;
+    end
+  end
+
+  assign sram_wdata = fill ? '0 : phase[9] ? commit_word : ingest_word;
+
+  // starvation scanner
+  logic [15:0] stamp;
+  logic        stale;
+  logic        commit_claim;
+
+  assign stamp = sram_rdata[29:14];
+  assign stale = ~starve_off & (stale_wraps ? stamp > slot || stamp <= stale_bound : stamp > slot && stamp <= stale_bound);
+
+  // the commit register claims in phase 7, and no mark falls in phase 8
+  assign commit_claim = phase[7] & commit_valid & scan_column[commit_output];
+
+  assign mark = scan_check & |(armed & scan_column) & ~|(claimed & scan_column) & ~commit_claim & stale;
+
+  always_ff @(posedge clk) begin
+    mark_set <= mark & ~|(starved & scan_column) & ~(ingest_write & scan_column[ingest_output]);
+  end
+
+endmodule
