@@ -41,14 +41,13 @@ module xbs_subscheduler #(
 
   // run position
   logic       own_slot;
-  logic       run_start;
   logic       first_accept;
   logic [2:0] slot_sum;
   logic [1:0] slot_offset;
-  logic [2:0] distance;
+  logic [1:0] next_run_slot;
+  logic [2:0] next_distance;
 
   assign own_slot = slot_mod_k == 2'(INDEX);
-  assign run_start = own_slot & phase[6];
   assign first_accept = own_slot & phase[9];
 
   assign slot_sum = 3'(slot_mod_k) + 3'(SUBSCHEDULERS - INDEX);
@@ -63,7 +62,30 @@ module xbs_subscheduler #(
     end
   end
 
-  assign distance = 3'(SUBSCHEDULERS + 1) - 3'(run_slot);
+  // the slot does not change at the edges before a request cycle (phases 5, 9 and 1)
+  always_comb begin
+    if (|phase[4:0] && slot_offset == 2'd0) begin
+      next_run_slot = 2'(SUBSCHEDULERS);
+    end else begin
+      next_run_slot = slot_offset;
+    end
+  end
+
+  assign next_distance = 3'(SUBSCHEDULERS + 1) - 3'(next_run_slot);
+
+  // The residual counters never change at the edge before a request cycle,
+  // so their free test against the distance is registered a cycle early.
+  logic        run_start;
+  logic [31:0] input_free;
+  logic [31:0] output_free;
+
+  always_ff @(posedge clk) begin
+    run_start <= own_slot & phase[5];
+    for (int k = 0; k < 32; k++) begin
+      input_free[k] <= input_residual[k] < 6'(next_distance);
+      output_free[k] <= output_residual[k] < 6'(next_distance);
+    end
+  end
 
   // C0 requests
   logic [31:0] output_matched;
@@ -72,8 +94,8 @@ module xbs_subscheduler #(
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      input_open[k] = ~(matched[k] & ~run_start) & (input_residual[k] < 6'(distance));
-      output_open[k] = enable & ~(output_matched[k] & ~run_start) & (output_residual[k] < 6'(distance));
+      input_open[k] = ~(matched[k] & ~run_start) & input_free[k];
+      output_open[k] = enable & ~(output_matched[k] & ~run_start) & output_free[k];
     end
   end
 
@@ -272,6 +294,9 @@ module xbs_subscheduler #(
 
   assert property (@(posedge clk) disable iff (core_reset)
     !$stable({matched, output_matched}) |-> $past(accept_cycle || run_start));
+
+  assert property (@(posedge clk) disable iff (core_reset)
+    request_cycle && !$past(core_reset) |-> $stable({input_residual, output_residual}) && $stable(slot_mod_k));
 
   assert property (@(posedge clk) disable iff (core_reset)
     accept_cycle |-> (kept & matched) == '0 && (output_taken & output_matched) == '0);
