@@ -53,7 +53,8 @@ module xbs_sched #(
     .slot_mod_k    (slot_mod_k)
   );
 
-  assign slot_start = phase[0];
+  // the phase ring rests at phase 0 through the reset, where the port must stay low
+  assign slot_start = phase[0] && !core_reset;
 
   // zero fill and ready
   logic       fill_busy;
