@@ -10,6 +10,15 @@
     "rtl/xbs_bist.sv",
     "rtl/xbs_axi_front.sv",
     "rtl/xbs_csr.sv",
+    "rtl/xbs_round_robin.sv",
+    "rtl/xbs_max_key_filter.sv",
+    "rtl/xbs_count_ones.sv",
+    "rtl/xbs_subscheduler.sv",
+    "rtl/xbs_slot_timer.sv",
+    "rtl/xbs_weight_matrix.sv",
+    "rtl/xbs_lane.sv",
+    "rtl/xbs_commit.sv",
+    "rtl/xbs_sched.sv",
     "rtl/xbs.sv"
   ],
   "inc": [],
