@@ -205,6 +205,7 @@ module xbs_tb;
   longint reported_in[N][N];
   longint first_grant_in[N][N];
   int served[N][N];
+  int served_slot[N][N];
   longint input_reported_in[N];
   bit busy[N];
   int busy_out[N], busy_left[N];
@@ -298,6 +299,7 @@ module xbs_tb;
         reported_in[i][o] = -10;
         first_grant_in[i][o] = -10;
         served[i][o] = 0;
+        served_slot[i][o] = -1;
       end
       input_reported_in[i] = -10;
       busy[i] = 0;
@@ -374,6 +376,7 @@ module xbs_tb;
         if (reported_in[i][o] == bslot - 1) expected_ignored++;
         first_grant_in[i][o] = bslot;
         served[i][o]++;
+        served_slot[i][o] = model.slot;
         packets_granted++;
       end else if (!busy[i] || busy_out[i] != o) begin
         fail($sformatf("slot %0d: grant of input %0d to output %0d for a cell that does not exist", model.slot, i, o));
@@ -1121,8 +1124,9 @@ module xbs_tb;
     report_phase = 3;
     schedule_packet(97, 3, 7, 1);
     wait_phase(101, 0);
-    if (served[3][7] != 1 || first_grant_in[3][7] != bslot - 1)
-      fail("VOQ (3,7) was not served in slot 100");
+    if (served[3][7] != 1 || served_slot[3][7] != 100)
+      fail($sformatf("VOQ (3,7) served %0d times, last in slot %0d, expected once in slot 100", served[3][7],
+                     served_slot[3][7]));
     wait_phase(90, 0);
     schedule_packet(98, 3, 7, 1);
     wait_phase(110, 0);
