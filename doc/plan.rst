@@ -197,7 +197,7 @@ Timing of an access:
 Resets
 ------
 
-Each domain has its own reset (`rst_n` for the core, `reg_rst_n` for the register port), asynchronous at the pin and active low. Each passes a two-stage synchronizer clocked in its own domain and is then used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The core is in reset in every cycle in which its synchronizer's second stage is low, and every core register takes its reset value at the edge that ends such a cycle. The first cycle after the second stage rises is cycle 0, phase 0 of slot 0. `slot_start` is the registered phase-0 flag gated by the synchronized reset, so it is high in cycle 0 and low throughout the reset. An assertion of `rst_n` therefore acts at the third `clk` edge after it, when `sched_ready` and the lanes are cleared.
+Each domain has its own reset (`rst_n` for the core, `reg_rst_n` for the register port), asynchronous at the pin and active low. Each passes a two-stage synchronizer clocked in its own domain and is then used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The synchronizer's output is registered once more before it is distributed. The core is in reset in every cycle in which that register is set, and every core register takes its reset value at the edge that ends such a cycle. The first cycle after it clears is cycle 0, phase 0 of slot 0. `slot_start` is the registered phase-0 flag gated by the synchronized reset, so it is high in cycle 0 and low throughout the reset. An assertion of `rst_n` therefore acts at the fourth `clk` edge after it, when `sched_ready` and the lanes are cleared, and the core leaves reset three edges after `rst_n` is released.
 
 - A core reset alone returns every configuration register and counter to its default, clears all scheduling state, runs the zero fill and holds `sched_ready` low. The front end holds its AXI ready outputs low while the core is in reset. A request that was already raised when the core reset came is answered with SLVERR once the core is out of reset, without being executed: after its reset the core waits one cycle and treats a request that it then sees high as stale.
 - A register-domain reset alone leaves the configuration as it was. The front end drops its request and, after its reset, waits to see the acknowledge low before it accepts a transfer.

@@ -1,5 +1,5 @@
 module xbs #(
-  parameter int SUBSCHEDULERS = 2
+  parameter int SUBSCHEDULERS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,7 +38,9 @@ module xbs #(
 
   localparam int PORTS = 32;
 
+  logic                  core_reset_sync;
   logic                  core_reset;
+  logic                  port_core_reset;
   logic                  reg_domain_clk;
   logic                  reg_reset;
 
@@ -92,8 +94,15 @@ module xbs #(
   xbs_reset_sync u_core_reset (
     .clk     (clk),
     .reset_n (rst_n),
-    .reset   (core_reset)
+    .reset   (core_reset_sync)
   );
+
+  // two equal copies: one fans out to the core, the other stays beside the register port,
+  // whose readies it gates in the same cycle with little time left before the reg_clk edge
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_sync;
+    port_core_reset <= core_reset_sync;
+  end
 
   xbs_clock_mux u_reg_clock_mux (
     .clk            (clk),
@@ -112,7 +121,7 @@ module xbs #(
   xbs_axi_front u_axi (
     .clk             (reg_domain_clk),
     .reset           (reg_reset),
-    .core_reset      (core_reset),
+    .core_reset      (port_core_reset),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
