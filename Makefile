@@ -1,6 +1,6 @@
 DESIGN := xbs
 RESULTS := build/$(DESIGN)
-SUBSCHEDULERS ?= 2
+SUBSCHEDULERS ?= 1
 FILELIST ?= rtl/files.f
 
 include tools/tools.mk

@@ -11,7 +11,7 @@ Parameters
 =================  =======  ===========================================================
 name               value    meaning
 =================  =======  ===========================================================
-`SUBSCHEDULERS`    1 to 3   number of sub-schedulers K; the design is built with K = 2
+`SUBSCHEDULERS`    1 to 3   number of sub-schedulers K; the design is built with K = 1
 N                  32       ports (inputs and outputs)
 slot               12       core cycles per slot
 iterations         3K       iterations of one matching run
