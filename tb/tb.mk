@@ -22,14 +22,14 @@ define tb_each
 while read -r args; do \
 	name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	start=$$(date +%s.%N); \
-	$(1) > $(2)/$$name.log 2>&1; \
+	$(1) > $(2)/$$name.log 2>&1; status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	if [ "$$(grep -v '^- ' $(2)/$$name.log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ] && \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2)/$$name.log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ] && \
 	   ! grep -q "BENCH FAIL" $(2)/$$name.log; then \
 		passed=$$((passed + 1)); printf "PASS  %-60s %6.1f s\n" "$$name" "$$seconds"; \
 	else \
 		failed=$$((failed + 1)); printf "FAIL  %-60s %6.1f s\n" "$$name" "$$seconds"; \
-		grep -m1 "BENCH FAIL" $(2)/$$name.log; \
+		grep -m1 "BENCH FAIL\|Assert\|Error" $(2)/$$name.log; \
 	fi; \
 done < <($(tb_runs)); \
 echo "bench: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
