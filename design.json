@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=one_cell",
