@@ -197,7 +197,9 @@ module xbs_commit (
 
   for (genvar i = 0; i < 32; i++) begin : g_latency
     assert property (@(posedge clk) disable iff (core_reset)
-      phase[0] && !$past(core_reset, 6) && $past(phase[8] && kept[i], 4) |->
+      phase[0] && $past(phase[8] && kept[i], 4) &&
+      !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3) &&
+      !$past(core_reset, 4) && !$past(core_reset, 5) && !$past(core_reset, 6) |->
         $past(final_matched[i], 6) && grant_data[8 * i + 7] && grant_data[8 * i + 6] &&
         grant_data[8 * i +: 5] == $past(final_output[i], 6));
   end

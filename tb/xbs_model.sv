@@ -65,7 +65,7 @@ package xbs_model_pkg;
     int fault_port, fault_addr, fault_bit, fault_value;
 
     // reset synchronizers and time
-    bit sync1, sync2, reg_sync1, reg_sync2;
+    bit sync1, sync2, sync3, reg_sync1, reg_sync2;
     bit known;
     bit in_reset;
     int reset_run;
@@ -159,6 +159,7 @@ package xbs_model_pkg;
       // the synchronizers are taken as released until a reset is seen
       sync1 = 1;
       sync2 = 1;
+      sync3 = 1;
       reg_sync1 = 1;
       reg_sync2 = 1;
       edges = 0;
@@ -623,7 +624,9 @@ package xbs_model_pkg;
       edges++;
       if (p.reg_edge) last_reg_edge = edges;
 
-      reset_cycle = !sync2;
+      // two synchronizer stages, then the register that distributes the reset
+      reset_cycle = !sync3;
+      sync3 = sync2;
       sync2 = sync1;
       sync1 = p.rst_n;
       if (p.reg_edge) begin
@@ -654,7 +657,7 @@ package xbs_model_pkg;
         reset_run = 0;
         if (known) core_cycle(p);
       end
-      in_reset = !sync2;
+      in_reset = !sync3;
       if (reset_cycle && !in_reset) reset_end_edge = edges;
     endfunction
 
