@@ -6,8 +6,8 @@ read_constraints
 
 set block [ord::get_db_block]
 
-# cells that repair may use
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_SL}
+# cells that repair may use; SLVT is held to its share of the cells further down
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # port buffers; the test inputs under case analysis need their own
 buffer_ports
@@ -24,11 +24,20 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-# setup at both corners, in both modes
+# setup at both corners, in both modes; a missed clock is worth more area than the default price
+set_opt_config -area_per_period $area_per_period
 estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
+# SLVT within its share of the cells, then repair without it
+limit_slvt $slvt_share
+set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+
+lassign [count_slvt] slvt logic
+puts [format "SLVT: %d of %d cells (%.1f%%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
 
 estimate_parasitics -placement
 file mkdir $results/reports

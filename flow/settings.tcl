@@ -57,6 +57,9 @@ set scan_enable_buffer BUFx8_ASAP7_75t_R
 # placement
 set place_density 0.68
 set setup_margin 10
+set area_per_period 20
+# the limit is 28% of the cells
+set slvt_share 0.27
 
 proc library_files {corner} {
     global platform threshold_flavors macro_master
@@ -139,4 +142,41 @@ proc report_worst_paths {scene count file} {
             [join [lsort -unique $modules] " "]]
     }
     close $report
+}
+
+# SLVT cells and all logic cells, taps and macros aside
+proc count_slvt {} {
+    set slvt 0
+    set logic 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+        incr logic
+        if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+    }
+    list $slvt $logic
+}
+
+# the SLVT cells with the most setup slack become LVT until the share holds
+proc limit_slvt {share} {
+    lassign [count_slvt] slvt logic
+    set excess [expr {$slvt - int($share * $logic)}]
+    if {$excess <= 0} return
+    set ranked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master]} continue
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+        }
+        lappend ranked [list $slack [$inst getName] [regsub {_SL$} $master _L]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+        lassign $entry slack name lvt
+        if {![replace_cell $name $lvt]} { error "$name can't become $lvt" }
+    }
+    puts "SLVT: $excess cells moved to LVT, the last with [format %.1f $slack] ps of slack"
 }
