@@ -253,19 +253,25 @@ set spread [expr {max([tcl::mathfunc::max {*}$lengths] - $mean, $mean - [tcl::ma
 expect {[llength $chain_faults] == 0 && $unchained == 0} "every scan flop on one chain, $unchained left over [join [lrange $chain_faults 0 3] {, }]"
 expect {$spread <= $target_balance} [format "chain lengths %s, %.1f%% from the mean" [join [lsort -integer -unique $lengths] /] [expr {100 * $spread}]]
 
+# the enable tree may hold inverter pairs, so each path back to scan_en must invert an even number of times
 set enabled 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm SE] getNet]
+    set inversions 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]]} { if {[[lindex [$net getBTerms] 0] getName] eq "scan_en"} { incr enabled }; break }
+        if {[llength [$net getBTerms]]} {
+            if {[[lindex [$net getBTerms] 0] getName] eq "scan_en" && $inversions % 2 == 0} { incr enabled }
+            break
+        }
         set driver NULL
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+        if {[string match INV* [[$driver getMaster] getName]]} { incr inversions }
         set net [[$driver findITerm A] getNet]
     }
 }
-expect {$enabled == [dict size $flops]} "$enabled of [dict size $flops] scan enables reach scan_en through buffers"
+expect {$enabled == [dict size $flops]} "$enabled of [dict size $flops] scan enables reach scan_en through buffers and inverter pairs"
 
 if {$failures} {
     puts "layout check: $failures failed"
