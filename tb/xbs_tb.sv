@@ -855,11 +855,13 @@ module xbs_tb;
     len_max = 8;
     arrivals_on = 1;
     slots(60);
-    // a read whose handshake comes one cycle after rst_n falls: the core is in reset before it executes it
-    do @(negedge clk); while (!((clk_edges % 2) == 1 && model.phase == 5));
+    // a read whose handshake comes two cycles after rst_n falls: the core is in reset before it executes it
+    // a slot has an even number of cycles, so each phase keeps one parity of reg_clk edges
+    do @(negedge clk); while (!((clk_edges % 2) == 0 && (model.phase == 4 || model.phase == 5)));
+    rst_n = 0;
+    @(negedge clk);
     araddr = PAIRS_COMMITTED;
     arvalid = 1;
-    rst_n = 0;
     @(negedge clk);
     @(negedge clk);
     if (hs_ar) arvalid = 0;
