@@ -14,6 +14,6 @@ weight matrix row 21 to run 0 request candidate_q      -57.3      --
 indirect_lane to the register block's response         -51.1      --
 =====================================================  =========  =====
 
-The two runs in flight cross-check each other's matchings in the request cycle and in the same-cycle accept rule, and those paths set the clock. The throughput at K = 2 in the saturated workload was 26.4 pairs per slot against 28.7 at K = 1, because a run's early iterations collide more often with the other run's commits.
+The two runs in flight cross-check each other's matchings in the request cycle and in the same-cycle accept rule, and those paths set the clock. The throughput at K = 2 in the saturated workload was 26.4 pairs per slot against 28.7 at K = 1. The commit re-check dropped 6,111 pairs against 3,073 kept at K = 2, and 2,811 against 3,361 at K = 1 (the testbench's counters), which points to the overlapping run's commits taking inputs and outputs that the other run had already matched.
 
 Decision: the design is built with one sub-scheduler, the count nearest the cell estimate, as the plan allows (run 02). K = 2 stays a parameter value and is not timed.
