@@ -66,7 +66,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - high
      - All runs accept in the same cycle, since every run starts at phase 6. At K = 2 the runs for slots 12 and 13 both accept VOQ (3,7), holding one one-cell packet, in phase 9. The claim masks only from the next cycle, so both commit and the second grant goes to an empty VOQ.
      - An accept is dropped when a run with an earlier target slot accepts the same VOQ in the same cycle. The commit re-check also drops a pair whose VOQ is no longer armed.
-     - run `one_cell` (same-cycle case)
+     - run `one_cell` (same-cycle case) at K = 2; at K = 1, the build of record, runs never overlap
    * - S2
      - high
      - The ignore window compared 16-bit slot stamps. A VOQ served in slot 100 and idle for 65,534 slots was reported in slot 98 after the wrap, and the report was taken as stale, so the packet waited.
@@ -86,4 +86,4 @@ The plan was reviewed before design work by readers who had only the requirement
      - high
      - Scan capture (`test_mode` 1, `scan_en` 0) was timed in no mode, although the register domain is then clocked from the `clk` pin through the multiplexer, so a short handshake path could break hold only in capture.
      - A fourth constraint set, `capture`, times capture at 5 ns at the slow and fast corners.
-     - `capture` mode of the timing sign-off
+     - `capture` mode of the timing sign-off; its constraints pass the early sign-off, and its slack is closed after the clock tree
