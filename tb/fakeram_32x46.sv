@@ -14,6 +14,8 @@ module fakeram_32x46 (
   int port;
   int fault_port, fault_addr, fault_bit, fault_value;
   bit fault_on;
+  int disturb_port, disturb_addr, disturb_bit;
+  bit disturb_on;
 
   // the port number follows "g_port" in the instance path, bracketed, escaped or flattened
   function automatic int port_from_path(string path);
@@ -51,12 +53,25 @@ module fakeram_32x46 (
       void'($value$plusargs("sram_fault_value=%d", fault_value));
       fault_on = fault_bit >= 0 && fault_bit < 46;
     end
+    disturb_on = 0;
+    disturb_port = -1;
+    disturb_addr = 0;
+    disturb_bit = 0;
+    if ($value$plusargs("sram_disturb_port=%d", disturb_port) && disturb_port == port && port >= 0) begin
+      void'($value$plusargs("sram_disturb_addr=%d", disturb_addr));
+      void'($value$plusargs("sram_disturb_bit=%d", disturb_bit));
+      disturb_on = disturb_bit >= 0 && disturb_bit < 46;
+    end
     // contents power up random, so the design must clear them
     for (int a = 0; a < 32; a++) mem[a] = with_fault(5'(a), {$urandom, $urandom});
   end
 
+  // a read-disturb cell: a read without a write flips it and returns the flipped value
   always @(posedge clk) begin
-    if (ce_in) begin
+    if (ce_in && !we_in && disturb_on && addr_in == disturb_addr[4:0]) begin
+      rd_out <= with_fault(addr_in, mem[addr_in] ^ (46'd1 << disturb_bit));
+      mem[addr_in] <= mem[addr_in] ^ (46'd1 << disturb_bit);
+    end else if (ce_in) begin
       rd_out <= with_fault(addr_in, mem[addr_in]);
       if (we_in) mem[addr_in] <= with_fault(addr_in, wd_in);
     end else

@@ -61,8 +61,9 @@ package xbs_model_pkg;
     int K;
     bit k_adopted;
 
-    // stuck-at fault planted in one macro by plusargs
+    // stuck-at fault planted in one macro by plusargs, and a read-disturb cell in another
     int fault_port, fault_addr, fault_bit, fault_value;
+    int disturb_port;
 
     // reset synchronizers and time
     bit sync1, sync2, sync3, reg_sync1, reg_sync2;
@@ -156,6 +157,8 @@ package xbs_model_pkg;
         void'($value$plusargs("sram_fault_bit=%d", fault_bit));
         void'($value$plusargs("sram_fault_value=%d", fault_value));
       end
+      disturb_port = -1;
+      void'($value$plusargs("sram_disturb_port=%d", disturb_port));
       // the synchronizers are taken as released until a reset is seen
       sync1 = 1;
       sync2 = 1;
@@ -991,6 +994,7 @@ package xbs_model_pkg;
           for (int i = 0; i < N; i++)
             for (int a = 0; a < N; a++) sram_write(i, a, 0);
           if (fault_port >= 0 && fault_port < N) bist_fail[fault_port] = 1;
+          if (disturb_port >= 0 && disturb_port < N) bist_fail[disturb_port] = 1;
         end
       end
 

@@ -558,8 +558,15 @@ module xbs_tb;
     resp = 2'bxx;
     while (awvalid || wvalid) begin
       @(negedge clk);
-      if (hs_aw) awvalid = 0;
-      if (hs_w) wvalid = 0;
+      if (hs_aw) begin
+        awvalid = 0;
+        awaddr = ~addr;
+      end
+      if (hs_w) begin
+        wvalid = 0;
+        wdata = ~data;
+        wstrb = ~strb;
+      end
       if (axi_abort) begin
         awvalid = 0;
         wvalid = 0;
@@ -580,7 +587,10 @@ module xbs_tb;
     resp = 2'bxx;
     while (arvalid) begin
       @(negedge clk);
-      if (hs_ar) arvalid = 0;
+      if (hs_ar) begin
+        arvalid = 0;
+        araddr = ~addr;
+      end
       if (axi_abort) begin
         arvalid = 0;
         return;
@@ -592,6 +602,41 @@ module xbs_tb;
     end while (!hs_r);
     data = hs_rdata;
     resp = hs_rresp;
+  endtask
+
+  // a write whose second half comes lead cycles after the first is taken
+  task automatic split_write(bit [11:0] addr, bit [31:0] data, bit address_first, int lead);
+    int waited = 0;
+    awaddr = addr;
+    wdata = data;
+    wstrb = 4'hF;
+    if (address_first) begin
+      awvalid = 1;
+      do @(negedge clk); while (!hs_aw);
+      awvalid = 0;
+      awaddr = ~addr;
+      cycles(lead);
+      wvalid = 1;
+      do @(negedge clk); while (!hs_w);
+      wvalid = 0;
+      wdata = ~data;
+    end else begin
+      wvalid = 1;
+      do @(negedge clk); while (!hs_w);
+      wvalid = 0;
+      wdata = ~data;
+      cycles(lead);
+      awvalid = 1;
+      do @(negedge clk); while (!hs_aw);
+      awvalid = 0;
+      awaddr = ~addr;
+    end
+    while (!hs_b && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!hs_b) fail($sformatf("write to 0x%03h split by %0d cycles was never answered", addr, lead));
+    else if (hs_bresp != OKAY) fail($sformatf("split write to 0x%03h answered %0d", addr, hs_bresp));
   endtask
 
   task automatic write_reg(bit [11:0] addr, bit [31:0] data, bit [1:0] expected = OKAY);
@@ -828,6 +873,29 @@ module xbs_tb;
     drain_traffic();
     read_reg(STARVED_MARKS, value);
     if (value == 0) fail("no VOQ was marked starved");
+
+    // VOQs that turn stale only while a run holds them, at every scan position of phases 1 to 5
+    write_reg(STARVE_LIMIT, 0);
+    report_phase = 4;
+    for (int m = 0; m < 5; m++) begin
+      // armed in slot a, accepted by the run that starts then, and scanned in slot a + 1
+      int a = int'(model.slot) + 3;
+      while ((model.m5 + a - int'(model.slot) + 1) % 5 != m) a++;
+      for (int x = 0; x < 4; x++)
+        if (7 * m + x < N) schedule_packet(a - 1, (30 + 4 * m + x) % N, 7 * m + x, 1);
+      wait_phase(a + 6, 0);
+    end
+    report_phase = -1;
+    read_reg(STARVED_MARKS, value);
+
+    // VOQs armed again behind their own long packet, at the positions scanned in phase 6
+    write_reg(STARVE_LIMIT, 2);
+    for (int m = 0; m < 4; m++) begin
+      add_packet(6 + 7 * m, 7 * ((m + 1) % 4) + 4, 24);
+      add_packet(6 + 7 * m, 7 * ((m + 1) % 4) + 4, 1);
+    end
+    slots(40);
+    drain_traffic();
     read_counters();
   endtask
 
@@ -933,19 +1001,47 @@ module xbs_tb;
     read_counters();
   endtask
 
-  task automatic bist_run(bit expect_fault);
+  // ports whose planted faults BIST must find
+  function automatic bit [31:0] faulty_ports();
+    int port;
+    bit [31:0] ports = 0;
+    if ($value$plusargs("sram_fault_port=%d", port) && port >= 0 && port < N) ports[port] = 1;
+    if ($value$plusargs("sram_disturb_port=%d", port) && port >= 0 && port < N) ports[port] = 1;
+    return ports;
+  endfunction
+
+  task automatic bist_run();
     bit [31:0] value;
+    bit [1:0] resp;
+    longint start_edge;
     int spent;
-    int fault_port = -1;
-    void'($value$plusargs("sram_fault_port=%d", fault_port));
     write_reg(CTRL, 0);
     poll_status(32'h2, 32'h2, 4000, spent);
-    write_reg(CTRL, 2);
+
+    // the start, noting the edge at which the port holds both halves
+    awaddr = CTRL;
+    wdata = 2;
+    wstrb = 4'hF;
+    awvalid = 1;
+    wvalid = 1;
+    while (awvalid || wvalid) begin
+      @(negedge clk);
+      if (hs_aw) awvalid = 0;
+      if (hs_w) wvalid = 0;
+    end
+    start_edge = model.edges;
+    do @(negedge clk); while (!hs_b);
+    if (hs_bresp != OKAY) fail($sformatf("BIST start answered %0d", hs_bresp));
+
+    // a STATUS read that executes in the last of the 642 busy cycles
+    while (model.edges < start_edge + 641) @(negedge clk);
+    axi_read(STATUS, value, resp);
+    if (value[3:2] != 2'b01) fail($sformatf("STATUS 0x%08h in the last cycle of BIST", value));
+
     poll_status(32'hC, 32'h8, 2000, spent);
     read_reg(BIST_FAIL, value);
-    if (!expect_fault && value != 0) fail($sformatf("BIST_FAIL 0x%08h on healthy memories", value));
-    if (expect_fault && value != (32'd1 << fault_port))
-      fail($sformatf("BIST_FAIL 0x%08h, expected port %0d alone", value, fault_port));
+    if (value != faulty_ports())
+      fail($sformatf("BIST_FAIL 0x%08h, expected 0x%08h", value, faulty_ports()));
     $display("xbs_tb: BIST over within %0d cycles of its start, BIST_FAIL 0x%08h", spent, value);
   endtask
 
@@ -956,7 +1052,7 @@ module xbs_tb;
     len_max = 6;
     arrivals_on = 1;
     slots(60);
-    bist_run(0);
+    bist_run();
     wait_ready();
     write_reg(CTRL, 1);
     granted_before = packets_granted;
@@ -992,7 +1088,7 @@ module xbs_tb;
     write_reg(CTRL, 2, SLVERR);
     read_reg(STATUS, value);
     wait_ready();
-    bist_run(1);
+    bist_run();
     wait_ready();
     write_reg(CTRL, 1);
     len_min = 1;
@@ -1005,6 +1101,15 @@ module xbs_tb;
       write_reg(VOQ_SELECT, {19'd0, 5'(o), 3'd0, 5'd5});
       read_reg(VOQ_WORD_LO, value);
     end
+    read_counters();
+  endtask
+
+  // the model takes every word as zero after BIST, the disturbed one too, so no traffic follows
+  task automatic run_bist_faults();
+    bist_run();
+    wait_ready();
+    write_reg(CTRL, 1);
+    slots(5);
     read_counters();
   endtask
 
@@ -1036,15 +1141,32 @@ module xbs_tb;
     awvalid = 1;
     wvalid = 1;
     arvalid = 1;
+    // the master moves on at once, so the waiting read must keep the address it took
     do begin
       @(negedge clk);
-      if (hs_aw) awvalid = 0;
-      if (hs_w) wvalid = 0;
-      if (hs_ar) arvalid = 0;
+      if (hs_aw) begin
+        awvalid = 0;
+        awaddr = ID;
+      end
+      if (hs_w) begin
+        wvalid = 0;
+        wdata = 0;
+      end
+      if (hs_ar) begin
+        arvalid = 0;
+        araddr = ID;
+      end
     end while (awvalid || wvalid || arvalid);
     do @(negedge clk); while (!hs_r);
     if (hs_rdata != 32'h1234) fail($sformatf("the read taken with a write returned 0x%08h", hs_rdata));
     cycles(10);
+    // halves of a write taken apart, address first and data first
+    split_write(STARVE_LIMIT, 32'h0000_0321, 1, 5);
+    read_reg(STARVE_LIMIT, value);
+    if (value != 32'h321) fail($sformatf("STARVE_LIMIT reads 0x%08h after a write with its address first", value));
+    split_write(STARVE_LIMIT, 32'h0000_0654, 0, 5);
+    read_reg(STARVE_LIMIT, value);
+    if (value != 32'h654) fail($sformatf("STARVE_LIMIT reads 0x%08h after a write with its data first", value));
     // partial strobes
     axi_write(THRESHOLDS_LO, 32'hFFFF_FFFF, 4'b0101, resp);
     axi_write(THRESHOLDS_HI, 32'h1111_1111, 4'b1010, resp);
@@ -1190,6 +1312,7 @@ module xbs_tb;
       "reg_reset": run_reg_reset();
       "bist_pass": run_bist_pass();
       "bist_fail": run_bist_fail();
+      "bist_faults": run_bist_faults();
       "registers": run_registers();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test));
