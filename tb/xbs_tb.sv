@@ -777,6 +777,14 @@ module xbs_tb;
     if (served[3][7] != 1 || served[4][8] != 1 || served[9][9] != 1 || served[10][9] != 1)
       fail($sformatf("one-cell VOQs served %0d, %0d, %0d and %0d times", served[3][7], served[4][8], served[9][9],
                      served[10][9]));
+    // at phase 6 of slot 25 the matching awaiting commit claims (30,3) alone, so the new run
+    // gives output 11 to the heavier (30,11) and not to (12,11)
+    schedule_packet(23, 30, 3, 1);
+    repeat (4) schedule_packet(24, 30, 11, 1);
+    schedule_packet(24, 12, 11, 1);
+    wait_phase(27, 1);
+    if (served[30][11] != 1 || served[12][11] != 0)
+      fail($sformatf("VOQs (30,11) and (12,11) served %0d and %0d times", served[30][11], served[12][11]));
     report_phase = -1;
     // hot VOQs of one-cell packets arriving at random times
     len_min = 1;
