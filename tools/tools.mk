@@ -10,3 +10,5 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6)
 
 # $(call layout,STAGE,LOG): runs flow/STAGE.tcl from the repository root
 layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(2) 2>&1
+
+include tools/eqcheck.mk

@@ -1,0 +1,41 @@
+# how the equivalence checker and its reference are called; the Makefile names them only through prove_equal
+
+EQUIV_TOOL := eqcheck
+EQUIV_THREADS ?= 6
+EQUIV_WALL_S ?= 1200
+
+# slow corner of the three flavors that the layout reads, and the SRAM
+equiv_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+equiv_libs = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(equiv_lib_dir)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*))) $(equiv_lib_dir)/fakeram_32x46.lib
+
+comma := ,
+space := $(subst x, ,x)
+yaml_list = $(subst $(space),$(comma) ,$(strip $(1)))
+
+# $(call prove_equal,TOP,FILELIST,SDC,PARAMETERS,NETLIST,FOLDER,CLOCKS,HELD,UNCOMPARED)
+# HELD is a list of NAME=VALUE, UNCOMPARED the outputs that the netlist drives and the RTL leaves open.
+# The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
+# real folder with its inputs in in/ below it. Without the stages of synthesis as hints it found no relation
+# between the registers in 23 minutes.
+define prove_equal
+@folder=$$(realpath -m $(6)); rm -rf $$folder; mkdir -p $$folder/in; \
+$(SYNTH_TOOL) ref --top $(1) $(addprefix -G ,$(4)) $(addprefix --lib ,$(equiv_libs)) \
+	$(addprefix --remove-port ,$(9)) --threads $(EQUIV_THREADS) -f $(2) \
+	--findings $$folder/in/ref.findings -o $$folder/in/ref.v > $$folder/ref.log 2>&1 \
+	|| { tail -20 $$folder/ref.log; exit 1; }; \
+$(SYNTH_TOOL) tools/stages.tcl $(EQUIV_THREADS) $$folder/in/stages $(1) $(2) $(3) $$folder/synth.v $$folder/synth $(4) \
+	> $$folder/synth.log 2>&1 || { tail -20 $$folder/synth.log; exit 1; }; \
+sed $(foreach port,$(9),-e '/^ *assign $(port)\[/d' -e '/^ *output .*\b$(port);$$/d' -e '/^ *$(port),$$/d') \
+	$(5) > $$folder/in/net.v; \
+if grep -qw '$(firstword $(9) -)' $$folder/in/net.v; then echo "$(9) still in the netlist copy"; exit 1; fi; \
+libs=$$(printf "'%s', " $(equiv_libs)); \
+sed -e 's|@TOP@|$(1)|' -e "s|@LIBERTY@|$${libs%, }|" -e 's|@CLOCKS@|$(call yaml_list,$(7))|' \
+	-e 's|@HELD@|$(subst =,: ,$(call yaml_list,$(8)))|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	-e 's|@WALL@|$(EQUIV_WALL_S)|' tools/eqcheck.yaml > $$folder/job.yaml; \
+cd $$folder; start=$$(date +%s); \
+$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+grep -o "Verdict: .*" run.log | cut -c1-400; \
+echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s, in $$folder"; \
+exit $$status
+endef
