@@ -78,10 +78,17 @@ $(RESULTS)/place.png: $(RESULTS)/place.odb flow/picture.tcl
 		|| { tail -20 $(RESULTS)/picture.log; exit 1; }
 	convert $(RESULTS)/place_large.png -resize 800x $@
 
+# the placed netlist against the RTL in functional mode; the RTL leaves scan_out open
+$(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
+	@$(call layout,netlist,$(RESULTS)/netlist.log) || { tail -30 $(RESULTS)/netlist.log; exit 1; }
+
+eqcheck: $(RESULTS)/place.v
+	$(call prove_equal,$(DESIGN),$(FILELIST),constraints/func.sdc,SUBSCHEDULERS=$(SUBSCHEDULERS),$<,$(RESULTS)/equivalence,clk reg_clk,scan_en=0 test_mode=0,scan_out)
+
 clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place early check check-cases picture clean FORCE
+.PHONY: all synth floorplan place early check check-cases picture eqcheck clean FORCE
 
 -include tb/tb.mk
