@@ -85,10 +85,20 @@ $(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
 eqcheck: $(RESULTS)/place.v
 	$(call prove_equal,$(DESIGN),$(FILELIST),constraints/func.sdc,SUBSCHEDULERS=$(SUBSCHEDULERS),$<,$(RESULTS)/equivalence,clk reg_clk,scan_en=0 test_mode=0,scan_out)
 
+# the test command: sign-off's function checks, the flow through placement, and the project's checks of it
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	$(MAKE) place
+	python3 tests/slack_gate.py $(RESULTS)/reports/place_summary.txt signoff/pending
+	! python3 tests/slack_gate.py tests/cases/negative_setup_summary.txt tests/cases/pending_without_setup > /dev/null
+	$(MAKE) check check-cases
+	$(MAKE) early
+	$(MAKE) eqcheck
+
 clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place early check check-cases picture eqcheck clean FORCE
+.PHONY: all synth floorplan place early check check-cases picture eqcheck ci clean FORCE
 
 -include tb/tb.mk
