@@ -7,7 +7,7 @@ include tools/tools.mk
 
 RTL_FILES = $(shell sed -e 's/\/\/.*//' -e 's/\#.*//' -e '/^[+-]/d' $(FILELIST) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_STAGES := floorplan macros pins pdn scan place
+LAYOUT_STAGES := floorplan macros pins pdn scan place cts
 
 all: place
 
@@ -28,6 +28,7 @@ $(eval $(call stamp_rule,pins,$(RESULTS)/macros.stamp flow/pins.tcl flow/setting
 $(eval $(call stamp_rule,pdn,$(RESULTS)/pins.stamp flow/pdn.tcl flow/settings.tcl))
 $(eval $(call stamp_rule,scan,$(RESULTS)/pdn.stamp flow/scan.tcl flow/settings.tcl))
 $(eval $(call stamp_rule,place,$(RESULTS)/scan.stamp flow/place.tcl flow/chains.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.tcl $(CONSTRAINTS)))
 
 # synthesis
 synth: $(RESULTS)/synth.v
@@ -44,6 +45,7 @@ previous_pins := macros.odb
 previous_pdn := pins.odb
 previous_scan := pdn.odb
 previous_place := scan.odb
+previous_cts := place.odb
 $(foreach stage,$(LAYOUT_STAGES),$(eval \
 $(RESULTS)/$(stage).odb: $(RESULTS)/$(stage).stamp | $(RESULTS)/$(previous_$(stage))))
 $(LAYOUT_STAGES:%=$(RESULTS)/%.odb):
@@ -53,6 +55,22 @@ $(LAYOUT_STAGES:%=$(RESULTS)/%.odb):
 
 floorplan: $(RESULTS)/scan.odb
 place: $(RESULTS)/place.odb
+cts: $(RESULTS)/cts.odb
+
+# skew and insertion of both clock trees at each corner; each case in tests/cases/skew must fail it
+SKEW_DEF ?= $(RESULTS)/cts.def
+skew_run = LAYOUT_DEF=$(SKEW_DEF) SKEW_CORNER=$(1) LAYOUT_CASE=$(2) openroad -threads $(THREADS) -no_splash -exit tests/clock_skew.tcl
+skew: $(RESULTS)/cts.odb
+	@status=0; for corner in slow fast; do \
+		$(call skew_run,$$corner,) > $(RESULTS)/skew_$$corner.log 2>&1 || status=1; \
+		grep "^clk \|^reg_clk \|^pass\|^FAIL\|Error" $(RESULTS)/skew_$$corner.log; \
+	done; exit $$status
+
+skew-cases: $(RESULTS)/cts.odb
+	@for case in tests/cases/skew/*.tcl; do \
+		if $(call skew_run,slow,$$case) > $(RESULTS)/skew_case.log 2>&1; then echo "$$case: passed, but must fail"; exit 1; fi; \
+		echo "$$case: $$(grep -m1 "FAIL\|Error" $(RESULTS)/skew_case.log)"; \
+	done
 
 # constraints and taps on the placed layout
 early: $(RESULTS)/place.odb
@@ -99,6 +117,6 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place early check check-cases picture eqcheck ci clean FORCE
+.PHONY: all synth floorplan place cts skew skew-cases early check check-cases picture eqcheck ci clean FORCE
 
 -include tb/tb.mk

@@ -45,6 +45,16 @@ set tap_distance 25
 set strap_pitch 10.8
 set mesh_pitch 21.6
 
+# clock tree
+# the register domain's mean insertion stays within clock_balance_limit of the core tree's
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_balance_limit 30
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set hold_margin 5
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
