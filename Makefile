@@ -29,6 +29,7 @@ $(eval $(call stamp_rule,pdn,$(RESULTS)/pins.stamp flow/pdn.tcl flow/settings.tc
 $(eval $(call stamp_rule,scan,$(RESULTS)/pdn.stamp flow/scan.tcl flow/settings.tcl))
 $(eval $(call stamp_rule,place,$(RESULTS)/scan.stamp flow/place.tcl flow/chains.tcl flow/settings.tcl))
 $(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/settings.tcl))
 
 # synthesis
 synth: $(RESULTS)/synth.v
@@ -56,6 +57,12 @@ $(LAYOUT_STAGES:%=$(RESULTS)/%.odb):
 floorplan: $(RESULTS)/scan.odb
 place: $(RESULTS)/place.odb
 cts: $(RESULTS)/cts.odb
+
+# global route, from the tree
+groute: $(RESULTS)/groute.odb
+$(RESULTS)/groute.odb: $(RESULTS)/groute.stamp | $(RESULTS)/cts.odb
+	@echo "layout: groute"
+	@$(call layout,route,$(RESULTS)/groute.log) || { tail -30 $(RESULTS)/groute.log; exit 1; }
 
 # skew and insertion of both clock trees at each corner; each case in tests/cases/skew must fail it
 SKEW_DEF ?= $(RESULTS)/cts.def
@@ -90,11 +97,13 @@ check-cases: $(RESULTS)/place.odb
 		echo "$$case: $$(grep -m1 FAIL $(RESULTS)/check_case.log)"; \
 	done
 
-picture: $(RESULTS)/place.png
-$(RESULTS)/place.png: $(RESULTS)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 \
+# picture of the newest layout stage, or of PICTURE_STAGE
+PICTURE_STAGE ?= $(lastword $(foreach stage,place cts groute,$(if $(wildcard $(RESULTS)/$(stage).def),$(stage))))
+picture: $(RESULTS)/$(PICTURE_STAGE).png
+$(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 \
 		|| { tail -20 $(RESULTS)/picture.log; exit 1; }
-	convert $(RESULTS)/place_large.png -resize 800x $@
+	convert $(RESULTS)/$*_large.png -resize 800x $@
 
 # the placed netlist against the RTL in functional mode; the RTL leaves scan_out open
 $(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
@@ -117,6 +126,6 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts skew skew-cases early check check-cases picture eqcheck ci clean FORCE
+.PHONY: all synth floorplan place cts groute skew skew-cases early check check-cases picture eqcheck ci clean FORCE
 
 -include tb/tb.mk

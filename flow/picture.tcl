@@ -1,7 +1,8 @@
 source flow/settings.tcl
 
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
 read_lefs
-read_def $results/place.def
+read_def $results/$stage.def
 
 # cells and pins; the supply grid and wires would hide them
 set hidden {}
@@ -11,4 +12,4 @@ foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4 
     lappend hidden -display_option [list $control false]
 }
 # cells under a pixel are not drawn, so the picture is drawn large and scaled down afterwards
-save_image -width 4000 {*}$hidden $results/place_large.png
+save_image -width 4000 {*}$hidden $results/${stage}_large.png

@@ -58,6 +58,9 @@ set hold_margin 5
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+# at a reserve of 0.25 on every layer, global route overflowed on M2, M4 and M6 while M3, M5 and M7
+# were half used, so all but M3 keep less, M4 least
+set routing_adjustments {M2 0.20 M3 0.25 M4 0.05 M5 0.10 M6 0.10 M7 0.10}
 
 # scan
 set chain_count 16
