@@ -22,14 +22,14 @@ $(RESULTS)/$(1).stamp: FORCE $(filter %.stamp,$(2))
 endef
 
 $(eval $(call stamp_rule,synth,$(FILELIST) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,SUBSCHEDULERS=$(SUBSCHEDULERS)))
-$(eval $(call stamp_rule,floorplan,$(RESULTS)/synth.stamp flow/floorplan.tcl flow/settings.tcl $(CONSTRAINTS)))
-$(eval $(call stamp_rule,macros,$(RESULTS)/floorplan.stamp flow/macros.tcl flow/settings.tcl))
-$(eval $(call stamp_rule,pins,$(RESULTS)/macros.stamp flow/pins.tcl flow/settings.tcl))
-$(eval $(call stamp_rule,pdn,$(RESULTS)/pins.stamp flow/pdn.tcl flow/settings.tcl))
-$(eval $(call stamp_rule,scan,$(RESULTS)/pdn.stamp flow/scan.tcl flow/settings.tcl))
-$(eval $(call stamp_rule,place,$(RESULTS)/scan.stamp flow/place.tcl flow/chains.tcl flow/settings.tcl))
-$(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.tcl $(CONSTRAINTS)))
-$(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,floorplan,$(RESULTS)/synth.stamp flow/floorplan.tcl flow/settings.tcl tools/layout_hooks.tcl $(CONSTRAINTS)))
+$(eval $(call stamp_rule,macros,$(RESULTS)/floorplan.stamp flow/macros.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,pins,$(RESULTS)/macros.stamp flow/pins.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,pdn,$(RESULTS)/pins.stamp flow/pdn.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,scan,$(RESULTS)/pdn.stamp flow/scan.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,place,$(RESULTS)/scan.stamp flow/place.tcl flow/chains.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $(CONSTRAINTS)))
+$(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/settings.tcl tools/layout_hooks.tcl))
 
 # synthesis
 synth: $(RESULTS)/synth.v

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
 }
 
 # gates are copied so that each sits close to its registers and is not clocked far ahead of them
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_dont_use ICG*
 
 # leaf buffers of the ungated register tree, with the places of their registers
@@ -87,7 +87,7 @@ foreach mode $timed_modes {
 estimate_parasitics -placement
 
 # setup first, then hold with the delay cells free
-set_opt_config -area_per_period $area_per_period
+set_repair_price
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use HB*_ASAP7_75t_R
 repair_timing -hold -hold_margin $hold_margin

@@ -25,7 +25,7 @@ repair_design -case_ports
 detailed_placement
 
 # setup at both corners, in both modes; a missed clock is worth more area than the default price
-set_opt_config -area_per_period $area_per_period
+set_repair_price
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
@@ -55,6 +55,6 @@ close $summary
 puts [read [set summary [open $results/reports/place_summary.txt]]][close $summary]
 foreach scene {slow bist_slow} { report_worst_paths $scene 30 $results/reports/place_paths_$scene.tsv }
 report_design_area
-report_failing_paths -max_count 50 -file $results/reports/place_failing.json
+write_failing_paths $results/reports/place_failing.json
 
 save_stage place

@@ -26,6 +26,6 @@ foreach scene [sta::scenes] {
 close $summary
 puts [read [set summary [open $results/reports/groute_summary.txt]]][close $summary]
 foreach scene {slow fast bist_slow} { report_worst_paths $scene 30 $results/reports/groute_paths_$scene.tsv }
-report_failing_paths -max_count 50 -file $results/reports/groute_failing.json
+write_failing_paths $results/reports/groute_failing.json
 
 save_stage groute

@@ -193,3 +193,6 @@ proc limit_slvt {share} {
     }
     puts "SLVT: $excess cells moved to LVT, the last with [format %.1f $slack] ps of slack"
 }
+
+# the place and route tool's own options and reports
+source tools/layout_hooks.tcl
