@@ -39,3 +39,14 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - -11.0
      - not routed
      - not routed
+   * - `03-tree-groute-k1 <03-tree-groute-k1.rst>`_
+     - 9f02105
+     - 1
+     - global route
+     - 116,206
+     - 16,527
+     - -160.0
+     - -174,166
+     - -16.4
+     - 12 tracks
+     - not routed
