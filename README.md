@@ -4,13 +4,13 @@ Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-
 
 ![Placed layout](runs/place-k1.png)
 
-The design is not signed off. It has been taken through placement; clock trees, routing, GDS and the full sign-off run are the next stage of work.
+The design is not signed off. It has been taken through placement, a first clock tree and global routing; detailed routing, GDS and the full sign-off run are the next stage of work.
 
 ## Targets and results
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.8 ns | placed setup WNS -16.4 ps in `func` and `bist` (2.1% of the period, estimated parasitics) | run 02-trial-k1, commit fb6ad94 |
+| core clock at SS, 0.63 V, 100 C | 0.8 ns | placed setup WNS -16.4 ps in `func` and `bist` (2.1% of the period, estimated parasitics); -89.7 ps after the clock tree and -160.0 ps at global route | runs 02-trial-k1 (fb6ad94) and 03-tree-groute-k1 (9f02105) |
 | register clock | 1.6 ns, synchronous | timed with the core clock in the same runs | run 02-trial-k1 |
 | modes | func, shift, bist | four constraint sets (capture added), sign-off's early check passes lock, sdc, constrained and exceptions in all | `make early` on run 02's DEF |
 | throughput | one matching per slot | 1.000 matchings per slot, 28.66 pairs per slot (saturated workload) | `signoff run --only bench`, commit b8b0c76 |
@@ -22,9 +22,18 @@ The design is not signed off. It has been taken through placement; clock trees, 
 | scan | 16 chains within 10% | 16 chains of 848 or 849 flip-flops (stitched, not yet simulated) | run 02-trial-k1 |
 | port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival; met at placement (no failing port path) | run 02-trial-k1 |
 | layers | signals M1 to M7, pins M4 to M7 | pins placed on the stated sides and layers; not routed | `make check` |
+| clock trees | reg_clk within 30 ps of the clk tree's mean | 20.7 ps (SS) and 20.1 ps (FF), estimated wires | run 03-tree-groute-k1, `make skew` |
+| routing | no overflow, no DRC | 12 tracks of overflow at global route; not routed in detail | run 03-tree-groute-k1 |
 | static IR drop | at most 2.5% per rail | not measured: no routed layout | |
 
-Mutants are caught within the sign-off bars (`signoff run --only lock,design,bench,mutants` passes, with 8 survivors that the testbench is being extended to catch). Coverage, gate-level simulation, equivalence of the routed netlist, timing with extracted parasitics, power, IR drop, DRC and LVS have not been run. Open items stand in [signoff/pending](signoff/pending).
+The placed netlist with scan is proved equal to the RTL (`make eqcheck`, scan_en and test_mode held at 0). Mutants are caught within the sign-off bars: 27 caught and 2 hung of 30 drawn over all modules, and 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 2ed3511). The one survivor inverts the clock of one clock gate whose register is read only a full cycle later, so no port shows it while `scan_en` is 0.
+
+Known weaknesses, each listed where it is measured:
+
+- The run-start flag of the sub-scheduler fans out to all 32 request filters and sets the clock after the tree; the scanner's mark from the SRAM read data into the matrix is the next path (run 03).
+- The placed layout keeps a tie cell and a buffer on each of the 16 scan outputs, left by port buffering before the chains were stitched; they drive nothing.
+- At K = 2 the design misses placed timing by 68 ps and is not the build of record (run 01).
+- A new run's first iteration does not yet see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot. Coverage, gate-level simulation, equivalence of the routed netlist, timing with extracted parasitics, power, IR drop, DRC and LVS have not been run. Open items stand in [signoff/pending](signoff/pending).
 
 ## Layout of the repository
 
