@@ -109,7 +109,7 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 $(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
 	@$(call layout,netlist,$(RESULTS)/netlist.log) || { tail -30 $(RESULTS)/netlist.log; exit 1; }
 
-eqcheck: $(RESULTS)/place.v
+equivalence: $(RESULTS)/place.v
 	$(call prove_equal,$(DESIGN),$(FILELIST),constraints/func.sdc,SUBSCHEDULERS=$(SUBSCHEDULERS),$<,$(RESULTS)/equivalence,clk reg_clk,scan_en=0 test_mode=0,scan_out)
 
 # the test command: sign-off's function checks, the flow through placement, and the project's checks of it
@@ -120,12 +120,12 @@ ci:
 	! python3 tests/slack_gate.py tests/cases/negative_setup_summary.txt tests/cases/pending_without_setup > /dev/null
 	$(MAKE) check check-cases
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute skew skew-cases early check check-cases picture eqcheck ci clean FORCE
+.PHONY: all synth floorplan place cts groute skew skew-cases early check check-cases picture equivalence ci clean FORCE
 
 -include tb/tb.mk

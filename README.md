@@ -26,7 +26,7 @@ The design is not signed off. It has been taken through placement, a first clock
 | routing | no overflow, no DRC | 12 tracks of overflow at global route; not routed in detail | run 03-tree-groute-k1 |
 | static IR drop | at most 2.5% per rail | not measured: no routed layout | |
 
-The placed netlist with scan is proved equal to the RTL (`make eqcheck`, scan_en and test_mode held at 0). Mutants are caught within the sign-off bars: 27 caught and 2 hung of 30 drawn over all modules, and 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 2ed3511). The one survivor inverts the clock of one clock gate whose register is read only a full cycle later, so no port shows it while `scan_en` is 0.
+The placed netlist with scan is proved equal to the RTL (`make equivalence`, scan_en and test_mode held at 0). Mutants are caught within the sign-off bars: 27 caught and 2 hung of 30 drawn over all modules, and 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 2ed3511). The one survivor inverts the clock of one clock gate whose register is read only a full cycle later, so no port shows it while `scan_en` is 0.
 
 Known weaknesses, each listed where it is measured:
 
