@@ -1,0 +1,45 @@
+# reset check in the four-state simulator, on the RTL and on the synthesized netlist
+
+RESET_CHECK := build/xcheck
+RESET_CHECK_BENCH := tb/fakeram_32x46.sv tests/reset_check.sv
+RESET_CHECK_NETLIST ?= $(RESULTS)/synth.v
+RESET_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RESET_CELLS := $(sort $(wildcard $(RESET_CELL_DIR)/asap7sc7p5t_*_RVT_*.v))
+RESET_CASES := $(wildcard tests/cases/reset/*.sv)
+
+# files in RESET_CHECK_SWAP take the place of the RTL files of the same name
+RESET_CHECK_SWAP ?=
+reset_check_rtl = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(1)),$(file)))
+
+# $(call reset_check_run,FILES,LOG): passes only on a clean exit whose last line is the pass line
+define reset_check_run
+$(call simulate,reset_check,$(1) $(RESET_CHECK_BENCH),) > $(2) 2>&1; status=$$?; \
+grep -h "^reset check\|passed, \|rror" $(2) | head -20; \
+[ $$status -eq 0 ] && [ "$$(tail -1 $(2))" = "1 passed, 0 failed" ]
+endef
+
+reset-check: $(RESET_CHECK_BENCH)
+	@mkdir -p $(RESET_CHECK)
+	@$(call reset_check_run,$(RESET_CELLS) $(call reset_check_rtl,$(RESET_CHECK_SWAP)),$(RESET_CHECK)/rtl.log)
+
+# the kit models the RVT cells alone, so the LVT and SLVT cells are renamed copies of them,
+# left without the primitives that the RVT file already defines
+$(RESET_CHECK)/cells_%.v: $(RESET_CELLS)
+	@mkdir -p $(@D)
+	cat $^ | sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+reset-check-netlist: $(RESET_CHECK_NETLIST) $(RESET_CHECK_BENCH) $(RESET_CHECK)/cells_L.v $(RESET_CHECK)/cells_SL.v
+	@$(call reset_check_run,$(RESET_CELLS) $(RESET_CHECK)/cells_L.v $(RESET_CHECK)/cells_SL.v $<,$(RESET_CHECK)/netlist.log)
+
+# each case must fail the check on an unknown output
+reset-check-case: $(RESET_CHECK_BENCH) $(RESET_CASES)
+	@mkdir -p $(RESET_CHECK)
+	@$(foreach case,$(RESET_CASES), \
+		if { $(call reset_check_run,$(RESET_CELLS) $(call reset_check_rtl,$(case)),$(RESET_CHECK)/case.log); } > /dev/null; then \
+			echo "$(case): passed, but must fail"; exit 1; \
+		fi; \
+		grep -q "^reset check: .* is [xz] in cycle" $(RESET_CHECK)/case.log && grep -q "^0 passed, 1 failed" $(RESET_CHECK)/case.log \
+			|| { echo "$(case): failed for another reason"; tail -5 $(RESET_CHECK)/case.log; exit 1; }; \
+		echo "$(case): $$(grep -m1 " in cycle " $(RESET_CHECK)/case.log)";)
+
+.PHONY: reset-check reset-check-netlist reset-check-case
