@@ -129,3 +129,4 @@ FORCE:
 .PHONY: all synth floorplan place cts groute skew skew-cases early check check-cases picture equivalence ci clean FORCE
 
 -include tb/tb.mk
+-include tests/tests.mk
