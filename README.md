@@ -32,6 +32,7 @@ Known weaknesses, each listed where it is measured:
 
 - The run-start flag of the sub-scheduler fans out to all 32 request filters and sets the clock after the tree; the scanner's mark from the SRAM read data into the matrix is the next path (run 03).
 - The placed layout keeps a tie cell and a buffer on each of the 16 scan outputs, left by port buffering before the chains were stitched; they drive nothing.
+- On the placed netlist `scan_out[3]` is unknown for three cycles after reset, because its chain ends on a register without reset. The reset check passes on the RTL and the synthesized netlist, where the scan outputs are still tied low.
 - At K = 2 the design misses placed timing by 68 ps and is not the build of record (run 01).
 - A new run's first iteration does not yet see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot. Coverage, gate-level simulation, equivalence of the routed netlist, timing with extracted parasitics, power, IR drop, DRC and LVS have not been run. Open items stand in [signoff/pending](signoff/pending).
 
@@ -58,5 +59,7 @@ The flow needs the tools named in [tools/README.rst](tools/README.rst), the ASAP
     make place       # synthesis through placement
     make early       # sign-off's constraint checks on the placed layout
     make check       # floorplan and scan targets of the placed layout
+    make reset-check # no control output unknown after reset, four-state, on the RTL (reset-check-netlist: synthesized netlist)
+    make cts groute  # clock trees and global route (run 03; not yet part of the test command)
 
 Each stage reruns only when the content of its inputs changes.
