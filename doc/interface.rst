@@ -70,16 +70,16 @@ Port timing
 
 All budgets count from the mean clock arrival at the registers.
 
-=================  =========================================================
-port               budget
-=================  =========================================================
-report_data        input delay 360 ps against clk
-grant_data         output delay 320 ps against clk
-select_data        output delay 440 ps against clk (the crossbar is across the die)
+========================  ====================================================================
+port                      budget
+========================  ====================================================================
+report_data               input delay 360 ps against clk
+grant_data                output delay 320 ps against clk
+select_data               output delay 440 ps against clk (the crossbar is across the die)
 slot_start, sched_ready   output delay 320 ps against clk
-s_axi_*            input and output delay 640 ps against reg_clk
-scan_in, scan_out  input and output delay 2,500 ps against clk at 5 ns (half the shift period), and 400 ps in `func` and `bist`, where the chains are idle
-=================  =========================================================
+s_axi_*                   input and output delay 640 ps against reg_clk
+scan_in, scan_out         2,500 ps against clk at 5 ns (half the shift period), 400 ps in `func` and `bist`
+========================  ====================================================================
 
 Registers
 ---------
