@@ -121,17 +121,16 @@ Each read of VOQ_WORD_LO or VOQ_WORD_HI makes its own SRAM read at the next free
 Responses
 ~~~~~~~~~
 
-=====================================================================  ========
-access                                                                 response
-=====================================================================  ========
-any mapped register, in the cases not listed below                     OKAY
-an unmapped address (read data 0, nothing written)                     SLVERR
-a write to CTRL while BIST_BUSY is set (nothing written)               SLVERR
-a write of BIST_START = 1 unless ENABLE is already 0, DRAINED and
-READY are set, and the same write leaves ENABLE at 0 (nothing written) SLVERR
-a read of VOQ_WORD_LO or VOQ_WORD_HI while READY is 0 (read data 0)    SLVERR
-an access that was raised to the core before a core reset              SLVERR
-=====================================================================  ========
+===================================================================================================================================  ========
+access                                                                                                                               response
+===================================================================================================================================  ========
+any mapped register, in the cases not listed below                                                                                   OKAY
+an unmapped address (read data 0, nothing written)                                                                                   SLVERR
+a write to CTRL while BIST_BUSY is set (nothing written)                                                                             SLVERR
+a write of BIST_START = 1 unless ENABLE is already 0, DRAINED and READY are set, and the write leaves ENABLE at 0 (nothing written)  SLVERR
+a read of VOQ_WORD_LO or VOQ_WORD_HI while READY is 0 (read data 0)                                                                  SLVERR
+an access that was raised to the core before a core reset                                                                            SLVERR
+===================================================================================================================================  ========
 
 A write of CTRL whose byte 0 strobe is low changes nothing and is answered OKAY.
 
