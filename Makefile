@@ -1,5 +1,6 @@
 DESIGN := xbs
-RESULTS := build/$(DESIGN)
+RESULTS ?= build/$(DESIGN)
+export RESULTS
 SUBSCHEDULERS ?= 1
 FILELIST ?= rtl/files.f
 

@@ -1,6 +1,8 @@
 # platform
 set design xbs
+# a second build folder can be given in RESULTS
 set results build/$design
+if {[info exists ::env(RESULTS)] && $::env(RESULTS) ne ""} { set results $::env(RESULTS) }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap flavor {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
