@@ -164,7 +164,7 @@ One matching of up to 32 pairs is committed every slot at any K. A single backlo
 Starvation guard
 ----------------
 
-Scanner i reads word 7m + x of SRAM i at the scan positions above. In the next cycle it marks entry (i, o) starved when the entry is armed, the VOQ is not claimed, and the age (the current slot number minus the stamp, modulo 2^16) exceeds STARVE_LIMIT. A mark stays until the VOQ is disarmed. A starved VOQ takes the top key, ties with every other starved VOQ, and is served within a few rounds of round-robin, long before the 16-bit age could wrap.
+Scanner i reads word 7m + x of SRAM i at the scan positions above. In the next cycle it compares the age (the current slot number minus the stamp, modulo 2^16) with STARVE_LIMIT and registers the result, and in the cycle after that it marks entry (i, o) starved. The mark is made when the age exceeds STARVE_LIMIT and, in both of these cycles, the entry is armed and the VOQ is not claimed. The test is split over two cycles because the SRAM's read data arrives too late in its cycle for the matrix update. Marks therefore fall in phases 3, 5, 6, 7, 8, 0 and 1, never together with an ingest write, and a mark in phase 8 never meets a commit's clear, because the commit register claims its VOQ. A mark stays until the VOQ is disarmed. A starved VOQ takes the top key, ties with every other starved VOQ, and is served within a few rounds of round-robin, long before the 16-bit age could wrap.
 
 `sched_ready` and initialization
 --------------------------------
@@ -191,7 +191,7 @@ Timing of an access:
 
 - the front end raises the request at the `reg_clk` edge at which it has both the address and the data of a write, or the address of a read;
 - the core registers the request at the next `clk` edge and executes the access in the cycle after it, so that a register write takes effect at the second `clk` edge after the handshake;
-- an indirect VOQ read waits for the next free scan position and takes its data in the cycle after it;
+- an indirect VOQ read waits for the next free scan position, registers its data in the cycle after it, and is answered in the cycle after that;
 - the response is valid from the second `reg_clk` edge after the core's acknowledge.
 
 Resets

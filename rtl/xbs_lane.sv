@@ -16,6 +16,7 @@ module xbs_lane (
   input  logic [4:0]  probe_address,
   input  logic        scan_check,
   input  logic [31:0] scan_column,
+  input  logic [31:0] mark_column,
   input  logic [15:0] stale_bound,
   input  logic        stale_wraps,
   input  logic        starve_off,
@@ -29,6 +30,7 @@ module xbs_lane (
   output logic [4:0]  ingest_output,
   output logic [3:0]  ingest_weight,
   output logic        ingest_keep,
+  output logic        mark_ready,
   output logic        mark,
   output logic        sram_ce,
   output logic        sram_we,
@@ -187,20 +189,29 @@ module xbs_lane (
   assign sram_wdata = fill ? '0 : phase[9] ? commit_word : ingest_word;
 
   // starvation scanner
+  // The age test is registered in the cycle after the read and the entry is marked in the cycle
+  // after that, because the SRAM's read data leaves no time for the matrix row update.
   logic [15:0] stamp;
   logic        stale;
-  logic        commit_claim;
+  logic        check_claim;
+  logic        mark_claim;
 
   assign stamp = sram_rdata[29:14];
   assign stale = ~starve_off & (stale_wraps ? stamp > slot || stamp <= stale_bound : stamp > slot && stamp <= stale_bound);
 
-  // the commit register claims in phase 7, and no mark falls in phase 8
-  assign commit_claim = phase[7] & commit_valid & scan_column[commit_output];
-
-  assign mark = scan_check & |(armed & scan_column) & ~|(claimed & scan_column) & ~commit_claim & stale;
+  // the commit register claims in phases 7 and 8
+  assign check_claim = phase[7] & commit_valid & scan_column[commit_output];
+  assign mark_claim = (phase[7] | phase[8]) & commit_valid & mark_column[commit_output];
 
   always_ff @(posedge clk) begin
-    mark_set <= mark & ~|(starved & scan_column) & ~(ingest_write & scan_column[ingest_output]);
+    mark_ready <= ~clear & scan_check & stale & |(armed & scan_column) & ~|(claimed & scan_column) & ~check_claim;
+  end
+
+  // an entry disarmed or claimed at the edge in between is not marked
+  assign mark = mark_ready & |(armed & mark_column) & ~|(claimed & mark_column) & ~mark_claim;
+
+  always_ff @(posedge clk) begin
+    mark_set <= mark & ~|(starved & mark_column);
   end
 
 endmodule

@@ -87,6 +87,11 @@ module xbs_sched #(
   logic       scan_read;
   logic       indirect_read;
   logic [4:0] probe_address;
+  logic       scan_check;
+  logic       indirect_fetch;
+  logic [4:0] scan_output;
+  logic [4:0] mark_output;
+  logic [4:0] indirect_lane;
 
   assign scan_phase = phase[1] | phase[3] | phase[4] | phase[5] | phase[6] | phase[10] | phase[11];
 
@@ -99,34 +104,48 @@ module xbs_sched #(
 
   assign scan_position = 6'(slot_mod_five) * 6'd7 + 6'(scan_step);
   assign scan_read = sched_ready & scan_phase & ~scan_position[5];
-  assign indirect_read = indirect_request & sched_ready & scan_phase & scan_position[5] & ~indirect_done;
+  assign indirect_read = indirect_request & sched_ready & scan_phase & scan_position[5] & ~indirect_fetch & ~indirect_done;
   assign probe_address = scan_position[5] ? indirect_output : scan_position[4:0];
-
-  logic       scan_check;
-  logic [4:0] scan_output;
-  logic [4:0] indirect_lane;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       scan_check <= 1'b0;
+      indirect_fetch <= 1'b0;
       indirect_done <= 1'b0;
     end else begin
       scan_check <= scan_read;
-      indirect_done <= indirect_read;
+      indirect_fetch <= indirect_read;
+      indirect_done <= indirect_fetch;
     end
   end
 
   always_ff @(posedge clk) begin
     scan_output <= scan_position[4:0];
+    mark_output <= scan_output;
     if (indirect_read) begin
       indirect_lane <= indirect_input;
     end
   end
 
   logic [31:0] scan_column;
+  logic [31:0] mark_column;
 
   assign scan_column = 32'd1 << scan_output;
-  assign indirect_word = sram_rdata[46 * indirect_lane +: 46] & {46{indirect_done}};
+  assign mark_column = 32'd1 << mark_output;
+
+  // the word read for the register port is registered before it crosses the die
+  logic indirect_clk;
+
+  xbs_clock_gate u_indirect_gate (
+    .clk         (clk),
+    .enable      (indirect_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (indirect_clk)
+  );
+
+  always_ff @(posedge indirect_clk) begin
+    indirect_word <= sram_rdata[46 * indirect_lane +: 46];
+  end
 
   // age past the limit as a window of stamps, bounded from this slot
   logic [15:0] stale_bound;
@@ -143,6 +162,7 @@ module xbs_sched #(
   logic [31:0][4:0]       ingest_output;
   logic [31:0][3:0]       ingest_weight;
   logic [31:0]            ingest_keep;
+  logic [31:0]            mark_ready;
   logic [31:0]            mark;
   logic [31:0][31:0][3:0] weight;
   logic [31:0][31:0]      starved;
@@ -163,8 +183,9 @@ module xbs_sched #(
     .ingest_keep   (ingest_keep),
     .commit_clear  (kept & {32{phase[8]}}),
     .commit_output (commit_output),
+    .mark_ready    (mark_ready),
     .mark          (mark),
-    .mark_output   (scan_output),
+    .mark_output   (mark_output),
     .weight        (weight),
     .starved       (starved),
     .armed         (armed)
@@ -292,6 +313,7 @@ module xbs_sched #(
       .probe_address  (probe_address),
       .scan_check     (scan_check),
       .scan_column    (scan_column),
+      .mark_column    (mark_column),
       .stale_bound    (stale_bound),
       .stale_wraps    (stale_wraps),
       .starve_off     (starve_off),
@@ -305,6 +327,7 @@ module xbs_sched #(
       .ingest_output  (ingest_output[p]),
       .ingest_weight  (ingest_weight[p]),
       .ingest_keep    (ingest_keep[p]),
+      .mark_ready     (mark_ready[p]),
       .mark           (mark[p]),
       .sram_ce        (sram_ce[p]),
       .sram_we        (sram_we[p]),

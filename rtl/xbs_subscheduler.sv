@@ -76,26 +76,36 @@ module xbs_subscheduler #(
   // The residual counters never change at the edge before a request cycle,
   // so their free test against the distance is registered a cycle early.
   logic        run_start;
-  logic [31:0] input_free;
-  logic [31:0] output_free;
+  logic        next_run_start;
+  logic [31:0] next_input_free;
+  logic [31:0] next_output_free;
 
-  always_ff @(posedge clk) begin
-    run_start <= own_slot & phase[5];
-    for (int k = 0; k < 32; k++) begin
-      input_free[k] <= input_residual[k] < 6'(next_distance);
-      output_free[k] <= output_residual[k] < 6'(next_distance);
-    end
-  end
-
-  // C0 requests
-  logic [31:0] output_matched;
-  logic [31:0] input_open;
-  logic [31:0] output_open;
+  assign next_run_start = own_slot & phase[5];
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      input_open[k] = ~(matched[k] & ~run_start) & input_free[k];
-      output_open[k] = enable & ~(output_matched[k] & ~run_start) & output_free[k];
+      next_input_free[k] = input_residual[k] < 6'(next_distance);
+      next_output_free[k] = output_residual[k] < 6'(next_distance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_start <= next_run_start;
+  end
+
+  // C0 requests
+  // The open masks are registered from the next state of the matching and of the free test,
+  // so that the run-start flag does not fan out to every request in the request cycle.
+  logic [31:0] output_matched;
+  logic [31:0] next_matched;
+  logic [31:0] next_output_matched;
+  logic [31:0] input_open;
+  logic [31:0] output_open;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++) begin
+      input_open[k] <= ~(next_matched[k] & ~next_run_start) & next_input_free[k];
+      output_open[k] <= ~(next_output_matched[k] & ~next_run_start) & next_output_free[k];
     end
   end
 
@@ -134,7 +144,7 @@ module xbs_subscheduler #(
     );
 
     always_ff @(posedge gated_clk) begin
-      candidate_q <= candidate & {32{output_open[o]}};
+      candidate_q <= candidate & {32{enable & output_open[o]}};
       max_key_q <= max_key;
     end
 
@@ -244,14 +254,22 @@ module xbs_subscheduler #(
   end
 
   // matching
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (core_reset || run_start) begin
-      matched <= '0;
-      output_matched <= '0;
+      next_matched = '0;
+      next_output_matched = '0;
     end else if (accept_cycle) begin
-      matched <= matched | kept;
-      output_matched <= output_matched | output_taken;
+      next_matched = matched | kept;
+      next_output_matched = output_matched | output_taken;
+    end else begin
+      next_matched = matched;
+      next_output_matched = output_matched;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    matched <= next_matched;
+    output_matched <= next_output_matched;
   end
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module xbs_weight_matrix (
   input  logic [31:0]            ingest_keep,
   input  logic [31:0]            commit_clear,
   input  logic [31:0][4:0]       commit_output,
+  input  logic [31:0]            mark_ready,
   input  logic [31:0]            mark,
   input  logic [4:0]             mark_output,
   output logic [31:0][31:0][3:0] weight,
@@ -15,6 +16,7 @@ module xbs_weight_matrix (
   output logic [31:0][31:0]      armed
 );
 
+  // the row clock runs on a pending mark, which is known a cycle ahead of the mark itself
   for (genvar i = 0; i < 32; i++) begin : g_row
     logic             gated_clk;
     logic [31:0][3:0] weight_q;
@@ -22,7 +24,7 @@ module xbs_weight_matrix (
 
     xbs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear | ingest_write[i] | commit_clear[i] | mark[i]),
+      .enable      (clear | ingest_write[i] | commit_clear[i] | mark_ready[i]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
