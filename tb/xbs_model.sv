@@ -140,6 +140,9 @@ package xbs_model_pkg;
     bit scan_v;
     int scan_addr;
     bit [45:0] scan_word[N];
+    bit stale_v;
+    int stale_addr;
+    bit stale[N];
 
     // register port
     access pend[$];
@@ -273,6 +276,8 @@ package xbs_model_pkg;
       starved_marks = 0;
       scan_v = 0;
       scan_addr = 0;
+      stale_v = 0;
+      stale_addr = 0;
       for (int i = 0; i < N; i++) begin
         port_reg[i] = '{default: 0};
         hold_reg[i] = '{default: 0};
@@ -288,6 +293,7 @@ package xbs_model_pkg;
         first[i] = 0;
         grant[i] = 0;
         select[i] = 0;
+        stale[i] = 0;
         for (int o = 0; o < N; o++) begin
           weight[i][o] = 0;
           starved[i][o] = 0;
@@ -521,10 +527,11 @@ package xbs_model_pkg;
             a.resp = OKAY;
             a.first_read = ea - (phase + pa) % 12;
             a.last_read = eb + 11 - (phase + pb) % 12;
-            a.earliest = response_edge(ea + 2);
-            a.latest = response_edge(eb + 2);
+            // read at the free position, registered in the next cycle and answered in the one after
+            a.earliest = response_edge(ea + 3);
+            a.latest = response_edge(eb + 3);
             a.acked = 1;
-            a.ack_edge = eb + 2;
+            a.ack_edge = eb + 3;
           end else if (a.indirect) begin
             a.resp = SLVERR;
             a.values.push_back(0);
@@ -674,6 +681,7 @@ package xbs_model_pkg;
       bit [3:0] ing_w[N];
       bit ing_starved[N];
       bit mark[N];
+      bit stale_next[N];
       bit scan_next_v;
       int scan_next_addr;
       int offs[3];
@@ -750,12 +758,16 @@ package xbs_model_pkg;
       end
       port_reg = port_next;
 
-      // starvation marks from the scan of the cycle before
-      if (scan_v && lanes_on) begin
-        for (int i = 0; i < N; i++) begin
-          bit [15:0] age = slot - scan_word[i][29:14];
-          if (weight[i][scan_addr] != 0 && !claim[i][scan_addr] && age > starve_limit) mark[i] = 1;
-        end
+      // starvation marks from the age test of the cycle before, on entries still armed and unclaimed
+      if (stale_v && lanes_on)
+        for (int i = 0; i < N; i++)
+          if (stale[i] && weight[i][stale_addr] != 0 && !claim[i][stale_addr]) mark[i] = 1;
+
+      // age test of the word scanned in the cycle before
+      for (int i = 0; i < N; i++) begin
+        bit [15:0] age = slot - scan_word[i][29:14];
+        stale_next[i] = scan_v && lanes_on && weight[i][scan_addr] != 0 && !claim[i][scan_addr] &&
+                        age > starve_limit;
       end
       scan_next_v = 0;
       scan_next_addr = 0;
@@ -936,8 +948,8 @@ package xbs_model_pkg;
 
       // matrix writers: the commit's clear beats the ingest, which beats the scanner
       for (int i = 0; i < N; i++)
-        if (mark[i] && !starved[i][scan_addr] && !(ing_v[i] && ing_o[i] == scan_addr)) begin
-          starved[i][scan_addr] = 1;
+        if (mark[i] && !starved[i][stale_addr] && !(ing_v[i] && ing_o[i] == stale_addr)) begin
+          starved[i][stale_addr] = 1;
           starved_marks++;
         end
       for (int i = 0; i < N; i++)
@@ -950,6 +962,9 @@ package xbs_model_pkg;
           weight[i][kept_o[i]] = 0;
           starved[i][kept_o[i]] = 0;
         end
+      stale_v = scan_v && lanes_on;
+      stale_addr = scan_addr;
+      stale = stale_next;
       scan_v = scan_next_v;
       scan_addr = scan_next_addr;
 

@@ -149,7 +149,8 @@ module xbs_model_tb;
     write_reg(12'h004, 0);
     run_to(9, 2);
     report(1, 5, 1, 1);
-    run_to(15, 11);
+    // scanned in phase 10 of slot 15 at age 5, tested in phase 11 and marked in phase 0 of slot 16
+    run_to(16, 0);
     expect_value("not yet starved", model.starved[1][5], 0);
     tick();
     expect_value("starved", model.starved[1][5], 1);
