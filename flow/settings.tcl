@@ -56,6 +56,7 @@ set clock_balance_limit 30
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 5
+set early_clock_levels 2
 
 # routing
 set signal_layers M2-M7
