@@ -1,14 +1,13 @@
 set block [ord::get_db_block]
 
-# synchronizer first stages take their D from a port
+# flops by location, marked when reset holds them at a known value
 set flops {}
-set first_stages {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set data [[$inst findITerm D] getNet]
-    if {$data ne "NULL" && [llength [$data getBTerms]]} { lappend first_stages $inst }
+    set known [odb::dbBoolProperty_find $inst known_in_reset]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [expr {$known ne "NULL" && [$known getValue]}]]
 }
 
 # equal shares in strips of x, each run down its left half and up its right half
@@ -20,40 +19,62 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set half [expr {[llength $strip] / 2}]
     set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
-    set order [lmap entry [concat $down $up] { lindex $entry 0 }]
-    # a chain must not end on a synchronizer's first stage
-    while {[lindex $order end] in $first_stages} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    set order [concat $down $up]
+
+    # scan_out must be known from the first cycle after reset, so the chain ends on the flop nearest
+    # its pin among those that reset holds at a known value
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set last -1
+    set index 0
+    foreach entry $order {
+        lassign $entry inst x y known
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$known && ($last < 0 || $distance < $nearest)} {
+            set last $index
+            set nearest $distance
+        }
+        incr index
     }
-    lappend chains $order
+    if {$last < 0} { error "chain $chain has no flop that reset holds at a known value" }
+    lappend order [lindex $order $last]
+    set order [lreplace $order $last $last]
+    lappend chains [lmap entry $order { lindex $entry 0 }]
 }
 
-proc port_net {name} {
-    global block
-    [$block findBTerm $name] getNet
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
 }
 
-# the output ports are tied low in the netlist until now
-proc free_output {name} {
+# synthesis ties the scan outputs low behind their port buffers, so each buffer takes its chain's
+# last flop instead and the tie goes
+proc connect_output {name net} {
     global block
     set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    $bterm disconnect
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-        }
+    set buffer [driver [$bterm getNet]]
+    if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
+        set pin [$buffer findITerm A]
+    } else {
+        set pin $bterm
     }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
-    return $bterm
+    set tied [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    if {$tied eq "NULL" || [llength [$tied getBTerms]] || [llength [$tied getITerms]] > 1} return
+    set tie [driver $tied]
+    if {$tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+    if {![llength [$tied getITerms]]} { odb::dbNet_destroy $tied }
 }
 
 set listing [open $results/scan_chains.tsv w]
 puts $listing "chain\tposition\tinstance"
 set chain 0
 foreach order $chains {
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set position 0
     foreach inst $order {
         [$inst findITerm SI] connect $previous
@@ -65,8 +86,8 @@ foreach order $chains {
         puts $listing "$chain\t$position\t[$inst getName]"
         incr position
     }
-    [free_output "scan_out\[$chain\]"] connect $previous
-    puts "chain $chain: [llength $order] flops"
+    connect_output "scan_out\[$chain\]" $previous
+    puts "chain $chain: [llength $order] flops, ending on [$inst getName]"
     incr chain
 }
 close $listing
