@@ -43,3 +43,15 @@ reset-check-case: $(RESET_CHECK_BENCH) $(RESET_CASES)
 		echo "$(case): $$(grep -m1 " in cycle " $(RESET_CHECK)/case.log)";)
 
 .PHONY: reset-check reset-check-netlist reset-check-case
+
+# scan: the chains traced from the placed layout into the scan description
+
+SCAN_DESCRIPTION := $(RESULTS)/$(DESIGN).scan
+
+scan-description: $(SCAN_DESCRIPTION)
+$(SCAN_DESCRIPTION): $(RESULTS)/place.odb tests/scan_description.tcl constraints/shift.sdc constraints/capture.sdc constraints/test.sdc
+	@LAYOUT_DEF=$(RESULTS)/place.def SCAN_DESCRIPTION=$@ openroad -no_splash -exit tests/scan_description.tcl \
+		> $(RESULTS)/scan_description.log 2>&1 || { grep "rror" $(RESULTS)/scan_description.log; rm -f $@; exit 1; }
+	@grep "^chain" $(RESULTS)/scan_description.log
+
+.PHONY: scan-description
