@@ -195,13 +195,13 @@ foreach inst [$block getInsts] {
 }
 set lengths {}
 set chain_faults {}
-# repair may put buffers and inverter pairs into the chain, so the trace passes through them
+# repair may put buffers and inverter pairs into the chain, clock inverters among them, so the trace passes through them
 proc downstream {net} {
     set nets [list $net]
     for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
         foreach iterm [[lindex $nets $index] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
@@ -220,7 +220,7 @@ proc next_flops {net} {
 proc from_port {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             return [from_port [[$inst findITerm A] getNet]]
         }
     }
@@ -266,8 +266,8 @@ foreach inst [$block getInsts] {
         }
         set driver NULL
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
-        if {[string match INV* [[$driver getMaster] getName]]} { incr inversions }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} break
+        if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} { incr inversions }
         set net [[$driver findITerm A] getNet]
     }
 }
