@@ -61,9 +61,10 @@ set early_clock_levels 2
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-# at a reserve of 0.25 on every layer, global route overflowed on M2, M4 and M6 while M3, M5 and M7
-# were half used, so all but M3 keep less, M4 least
-set routing_adjustments {M2 0.20 M3 0.25 M4 0.05 M5 0.10 M6 0.10 M7 0.10}
+# global route already counts the rails, the flip-flops' own M2, the via stacks under the M5 straps, the
+# SRAMs and their grid as blockage, and in its 0.57 um gcells any reserve on top takes a whole track where
+# two to four are left, so only M7, which is least used, keeps one
+set routing_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0.10}
 
 # scan
 set chain_count 16
@@ -158,6 +159,18 @@ proc report_worst_paths {scene count file} {
             [join [lsort -unique $modules] " "]]
     }
     close $report
+}
+
+# setup and hold of every scene, written to a file and the log
+proc write_timing_summary {file} {
+    set summary [open $file w]
+    foreach scene [sta::scenes] {
+        puts $summary [format "%-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" [$scene name] \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+    close $summary
+    puts [read [set summary [open $file]]][close $summary]
 }
 
 # SLVT cells and all logic cells, taps and macros aside
