@@ -904,7 +904,47 @@ module xbs_tb;
     end
     slots(40);
     drain_traffic();
+    starve_recheck();
     read_counters();
+  endtask
+
+  // the age test and the mark fall in two cycles, and the entry must be armed and unclaimed in both
+  task automatic starve_recheck();
+    bit [31:0] value;
+    int a, c;
+    int served_before = served[8][9] + served[3][14];
+    write_reg(CTRL, 0);
+    write_reg(STARVE_LIMIT, 4);
+
+    // output 14 is scanned in phase 1 of every slot with m = 2, and tested in phase 2 as the ingest writes
+    a = int'(model.slot) + 3;
+    while ((model.m5 + a - int'(model.slot)) % 5 != 2) a++;
+    schedule_packet(a - 1, 3, 14, 1);
+    schedule_packet(a - 1, 4, 14, 1);
+    schedule_packet(a + 4, 5, 14, 1);
+    schedule_report(a + 4, 6, 3, 14, 0, 0);
+    wait_phase(a + 5, 4);
+    if (!model.starved[4][14] || model.starved[3][14] || model.weight[3][14] != 0 || model.starved[5][14] ||
+        model.weight[5][14] == 0)
+      fail($sformatf("marks of output 14 in slot %0d: %0b %0b %0b, expected only (4,14)", a + 5,
+                     model.starved[3][14], model.starved[4][14], model.starved[5][14]));
+    read_reg(STARVED_MARKS, value);
+    schedule_report(a + 6, 6, 3, 14, 1, 1);
+
+    // output 9 is scanned in phase 4 of every slot with m = 1, and the last iteration accepts it in phase 5
+    c = int'(model.slot) + 3;
+    while ((model.m5 + c - int'(model.slot)) % 5 != 1) c++;
+    schedule_packet(c - 1, 8, 9, 1);
+    wait_phase(c + 4, 9);
+    write_reg(CTRL, 1);
+    wait_phase(c + 5, 7);
+    if (!model.cv[8] || model.co[8] != 9 || model.starved[8][9])
+      fail($sformatf("VOQ (8,9) in slot %0d: commit %0b to %0d, starved %0b, expected committed unmarked", c + 5,
+                     model.cv[8], model.co[8], model.starved[8][9]));
+    slots(20);
+    if (served[8][9] + served[3][14] != served_before + 2)
+      fail($sformatf("VOQs (8,9) and (3,14) served %0d times together, expected once each",
+                     served[8][9] + served[3][14] - served_before));
   endtask
 
   task automatic run_unbalanced();
