@@ -1276,6 +1276,9 @@ module xbs_tb;
     bready = 1;
     rready = 1;
     slots(100);
+    // queue codes below T1 still weigh 1
+    write_reg(THRESHOLDS_LO, 32'h6655_4433);
+    slots(60);
     // indirect reads of VOQ words, during traffic and after it
     for (int n = 0; n < 8; n++) begin
       write_reg(VOQ_SELECT, {19'd0, 5'($urandom_range(N - 1)), 3'd0, 5'($urandom_range(N - 1))});
