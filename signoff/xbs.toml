@@ -4,7 +4,8 @@ related_clocks = [["clk", "reg_clk"]]
 
 [files]
 synth = "build/xbs/synth.v"
-def = "build/xbs/place.def"
+def = "build/xbs/final.def"
+gds = "build/xbs/final.gds"
 
 [[mode]]
 name = "func"
@@ -89,3 +90,14 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "the tester holds both resets steady while it shifts and captures, and the chains pass through the synchronizers"
+
+# the build of record has one sub-scheduler, whose slot counter modulo K stays at 0
+[[coverage.exclude]]
+module = "xbs_slot_timer"
+text = ["slot_mod_k <= slot_mod_k == 2'(SUBSCHEDULERS - 1)"]
+reason = "at SUBSCHEDULERS = 1 the counter has a single state, so it wraps on every slot and never counts up"
+
+[[coverage.exclude]]
+module = "xbs_subscheduler"
+text = ["assign slot_offset = 2'(slot_sum >= 3'(SUBSCHEDULERS)"]
+reason = "at SUBSCHEDULERS = 1 slot_sum is always 1, never below K, so the offset is always reduced"
