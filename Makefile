@@ -31,6 +31,7 @@ $(eval $(call stamp_rule,scan,$(RESULTS)/pdn.stamp flow/scan.tcl flow/settings.t
 $(eval $(call stamp_rule,place,$(RESULTS)/scan.stamp flow/place.tcl flow/chains.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $(CONSTRAINTS)))
 $(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,route,$(RESULTS)/groute.stamp flow/droute.tcl flow/settings.tcl tools/layout_hooks.tcl))
 
 # synthesis
 synth: $(RESULTS)/synth.v
@@ -64,6 +65,14 @@ groute: $(RESULTS)/groute.odb
 $(RESULTS)/groute.odb: $(RESULTS)/groute.stamp | $(RESULTS)/cts.odb
 	@echo "layout: groute"
 	@$(call layout,route,$(RESULTS)/groute.log) || { tail -30 $(RESULTS)/groute.log; exit 1; }
+
+# detailed route, and the stages after it; each stage's wall time goes to wall_times.txt
+timed = start=$$(date +%s); $(2) || { tail -30 $(3); exit 1; }; \
+	echo "$(1): $$(($$(date +%s) - start)) s" | tee -a $(RESULTS)/wall_times.txt
+
+route: $(RESULTS)/route.odb
+$(RESULTS)/route.odb: $(RESULTS)/route.stamp | $(RESULTS)/groute.odb
+	@$(call timed,route,$(call layout,droute,$(RESULTS)/route.log),$(RESULTS)/route.log)
 
 # skew and insertion of both clock trees at each corner; each case in tests/cases/skew must fail it
 SKEW_DEF ?= $(RESULTS)/cts.def
@@ -127,7 +136,7 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute skew skew-cases early check check-cases picture equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts groute route skew skew-cases early check check-cases picture equivalence ci clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk

@@ -66,6 +66,12 @@ set clock_layers M4-M7
 # two to four are left, so only M7, which is least used, keeps one
 set routing_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0.10}
 
+# detailed route
+# the rows are filled after routing, and the decap cells' own M1 would meet the wires, so plain fillers only,
+# in every flavor, since a gap takes the implant of the cells beside it
+set filler_masters [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
+set extraction_rules $platform/rcx_patterns.rules
+
 # scan
 set chain_count 16
 set chain_balance 0.10
