@@ -14,3 +14,6 @@ proc set_repair_price {} {
 proc write_failing_paths {file} {
     report_failing_paths -max_count 50 -file $file
 }
+
+# repair on a routed layout leaves the standing cells where they are
+set eco_repair_options [list -skip_cell_moves -skip_placing_again]
