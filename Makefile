@@ -32,6 +32,7 @@ $(eval $(call stamp_rule,place,$(RESULTS)/scan.stamp flow/place.tcl flow/chains.
 $(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $(CONSTRAINTS)))
 $(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,route,$(RESULTS)/groute.stamp flow/droute.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,eco,$(RESULTS)/route.stamp flow/eco.tcl flow/settings.tcl tools/layout_hooks.tcl))
 
 # synthesis
 synth: $(RESULTS)/synth.v
@@ -73,6 +74,10 @@ timed = start=$$(date +%s); $(2) || { tail -30 $(3); exit 1; }; \
 route: $(RESULTS)/route.odb
 $(RESULTS)/route.odb: $(RESULTS)/route.stamp | $(RESULTS)/groute.odb
 	@$(call timed,route,$(call layout,droute,$(RESULTS)/route.log),$(RESULTS)/route.log)
+
+eco: $(RESULTS)/eco.odb
+$(RESULTS)/eco.odb: $(RESULTS)/eco.stamp | $(RESULTS)/route.odb
+	@$(call timed,eco,$(call layout,eco,$(RESULTS)/eco.log),$(RESULTS)/eco.log)
 
 # skew and insertion of both clock trees at each corner; each case in tests/cases/skew must fail it
 SKEW_DEF ?= $(RESULTS)/cts.def
@@ -136,7 +141,7 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute route skew skew-cases early check check-cases picture equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts groute route eco skew skew-cases early check check-cases picture equivalence ci clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk
