@@ -33,6 +33,7 @@ $(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.t
 $(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,route,$(RESULTS)/groute.stamp flow/droute.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,eco,$(RESULTS)/route.stamp flow/eco.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,final,$(RESULTS)/eco.stamp flow/finish.tcl flow/model.tcl flow/gds.py flow/settings.tcl tools/layout_hooks.tcl))
 
 # synthesis
 synth: $(RESULTS)/synth.v
@@ -67,9 +68,11 @@ $(RESULTS)/groute.odb: $(RESULTS)/groute.stamp | $(RESULTS)/cts.odb
 	@echo "layout: groute"
 	@$(call layout,route,$(RESULTS)/groute.log) || { tail -30 $(RESULTS)/groute.log; exit 1; }
 
-# detailed route, and the stages after it; each stage's wall time goes to wall_times.txt
+# detailed route, the repair on the routed layout, and the views of the final layout; each stage's wall time
+# goes to wall_times.txt
 timed = start=$$(date +%s); $(2) || { tail -30 $(3); exit 1; }; \
 	echo "$(1): $$(($$(date +%s) - start)) s" | tee -a $(RESULTS)/wall_times.txt
+PYTHON_EXE ?= python3
 
 route: $(RESULTS)/route.odb
 $(RESULTS)/route.odb: $(RESULTS)/route.stamp | $(RESULTS)/groute.odb
@@ -78,6 +81,14 @@ $(RESULTS)/route.odb: $(RESULTS)/route.stamp | $(RESULTS)/groute.odb
 eco: $(RESULTS)/eco.odb
 $(RESULTS)/eco.odb: $(RESULTS)/eco.stamp | $(RESULTS)/route.odb
 	@$(call timed,eco,$(call layout,eco,$(RESULTS)/eco.log),$(RESULTS)/eco.log)
+
+views: $(RESULTS)/final.odb $(RESULTS)/final.gds $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib
+$(RESULTS)/final.odb: $(RESULTS)/final.stamp | $(RESULTS)/eco.odb
+	@$(call timed,finish,$(call layout,finish,$(RESULTS)/finish.log),$(RESULTS)/finish.log)
+$(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/final.stamp | $(RESULTS)/final.odb
+	@$(call timed,model $*,MODEL_CORNER=$* $(call layout,model,$(RESULTS)/model_$*.log),$(RESULTS)/model_$*.log)
+$(RESULTS)/final.gds: $(RESULTS)/final.stamp | $(RESULTS)/final.odb
+	@$(call timed,gds,$(PYTHON_EXE) flow/gds.py $(RESULTS)/final.def $@ > $(RESULTS)/gds.log 2>&1,$(RESULTS)/gds.log)
 
 # skew and insertion of both clock trees at each corner; each case in tests/cases/skew must fail it
 SKEW_DEF ?= $(RESULTS)/cts.def
@@ -141,7 +152,7 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute route eco skew skew-cases early check check-cases picture equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence ci clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk
