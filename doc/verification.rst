@@ -1,0 +1,64 @@
+Oolite-XBS verification
+=======================
+
+The block is verified in simulation by one self-checking testbench, `xbs_tb` (tb/xbs_tb.sv), against a reference model written from the specification (tb/xbs_model.sv). The model is given the pins at every `clk` edge and predicts `slot_start`, `sched_ready`, every grant and select lane and every AXI response, with its data and the edge from which it is valid. A difference fails the run in the cycle in which it is seen. The testbench also acts as the link-layer neighbor of the report contract. It keeps the VOQs, reports them, and fails a run on a first-cell grant to an empty VOQ, a wrong first or last flag, or a select that does not match its grant.
+
+The RTL is simulated as the design is built, with one sub-scheduler. The model reads K from the ID register before any traffic. `scan_en`, `scan_in` and `test_mode` are held at 0 in every run, so scan shift and capture are not simulated here.
+
+Runs
+----
+
+Each run is one line of plusargs in design.json. Sign-off allows twelve runs, whose time together must stay within 40 seconds. In Verilator each run takes about one second.
+
+==================  ==========================================================================================
+run                 contents
+==================  ==========================================================================================
+`workload`          uniform traffic at full load with packets of 1 to 6 cells, second reports in a slot and stale echoes inside the ignored window; prints the pairs and matchings per slot
+`one_cell`          one-cell VOQs accepted by two runs in one cycle, a VOQ claimed by the matching awaiting commit, and hot one-cell VOQs
+`permutation`       a permutation of one-cell packets, which must give between 7.9 and 8 pairs per slot
+`ignored_window`    reports in the slot of a first-cell grant and the slot before, then random traffic with stale echoes; REPORTS_IGNORED must equal the neighbor's count
+`starvation`        a light VOQ behind 12 heavy starved ones, VOQs armed after a long idle time, VOQs stale only while a run or the commit holds them, and the age test and mark with the entry emptied, armed or accepted between them
+`unbalanced`        60% of each input's traffic to its own output
+`core_reset`        core resets in traffic, mid-slot and at a slot start, a read taken across the reset, and an access in the first cycle after it
+`reg_reset`         register-port resets with a read in flight and while idle
+`bist_pass`         BIST after traffic, a STATUS read in the last busy cycle, and traffic after the test
+`bist_fail`         starts refused while ENABLE is set or a lock is held, CTRL writes refused during BIST, and a stuck-at bit in SRAM 5
+`bist_faults`       a stuck-at bit in SRAM 12 and a read-disturbed cell in SRAM 30
+`registers`         every register and response case of the interface, strobes, split and simultaneous writes and reads, stalled responses, own thresholds, and indirect reads during initialization, traffic and idle
+==================  ==========================================================================================
+
+The faults of the BIST runs are planted in the SRAM model (tb/fakeram_32x46.sv) by the `sram_fault_*` and `sram_disturb_*` plusargs, which the model reads as well.
+
+Commands
+--------
+
+===================  ====================================================================================
+target               what it runs
+===================  ====================================================================================
+`make bench`         every run in Verilator, as sign-off runs them (build folder build/tb)
+`make bench_sim`     every run in the four-state simulator
+`make bench_model`   the model alone, against cases worked out by hand (tb/xbs_model_tb.sv)
+`make bench_wrap`    a VOQ reported after the slot number wraps, about 790,000 cycles, so not one of the twelve
+===================  ====================================================================================
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage of the RTL over all runs, and draws mutants of the RTL that the runs must catch.
+
+================  ==================  =====  ===================================================================
+figure            result              bar    run
+================  ==================  =====  ===================================================================
+lines             471 of 471, 100%    90%    `signoff run signoff/xbs.toml --only coverage`, commit 35008d5
+branches          191 of 191, 100%    90%    same run
+mutants, all      27 of 30, 2 hung    26     `signoff run signoff/xbs.toml --only lock,design,bench,mutants`, commit 1e7dac0
+mutants, control  20 of 20            14     same run
+================  ==================  =====  ===================================================================
+
+Two branches are excluded in signoff/xbs.toml, because one sub-scheduler never takes them: the count-up of the slot counter modulo K, and the unreduced run offset of the sub-scheduler.
+
+Three mutants survive, and no test can catch them in simulation:
+
+- The clock of the request register of one output inverted. Its inputs are registers that hold through the whole cycle, so it captures the same value half a cycle early.
+- The commit register's claim removed from the age test in phase 7. The mark in phase 8 checks the same claim, because the commit register holds its value through both phases.
+- The commit register's claim removed from the mark in phases 7 and 8. A VOQ in the commit register in phase 7 was held by the run in phase 6, when its age was tested, and in phase 8 the age test of phase 7 has already excluded it.
