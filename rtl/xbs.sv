@@ -84,7 +84,7 @@ module xbs #(
   logic [4:0]            bist_address;
   logic [45:0]           bist_write_data;
   logic                  bist_compare;
-  logic [45:0]           bist_expected;
+  logic [1:0]            bist_pattern;
   logic [PORTS-1:0]      bist_fail;
   logic                  collar_select;
 
@@ -233,7 +233,7 @@ module xbs #(
     .sram_address    (bist_address),
     .sram_write_data (bist_write_data),
     .compare         (bist_compare),
-    .expected        (bist_expected)
+    .pattern         (bist_pattern)
   );
 
   xbs_test_buffer u_collar_select (
@@ -258,7 +258,7 @@ module xbs #(
       .bist_write_data (bist_write_data),
       .bist_clear      (bist_clear),
       .bist_compare    (bist_compare),
-      .bist_expected   (bist_expected),
+      .bist_pattern    (bist_pattern),
       .fail            (bist_fail[p])
     );
   end

@@ -12,7 +12,7 @@ module xbs_bist (
   output logic [4:0]  sram_address,
   output logic [45:0] sram_write_data,
   output logic        compare,
-  output logic [45:0] expected
+  output logic [1:0]  pattern
 );
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
@@ -33,8 +33,6 @@ module xbs_bist (
 
   logic       write_odd;
   logic       write_even;
-  logic       expected_odd;
-  logic       expected_even;
 
   // march c- elements
   // 0 up(w B), 1 up(r B, w ~B), 2 up(r ~B, w B), 3 down(r B, w ~B), 4 down(r ~B, w B), 5 up(r B)
@@ -86,14 +84,7 @@ module xbs_bist (
   end
 
   assign sram_write_data = {23{write_odd, write_even}};
-
-  // compare, one cycle after the read
-  always_ff @(posedge clk) begin
-    expected_odd <= write_odd;
-    expected_even <= write_even;
-  end
-
-  assign expected = {23{expected_odd, expected_even}};
+  assign pattern = {write_odd, write_even};
 
   // test control
   always_ff @(posedge clk) begin

@@ -91,7 +91,9 @@ module xbs_sched #(
   logic       indirect_fetch;
   logic [4:0] scan_output;
   logic [4:0] mark_output;
-  logic [4:0] indirect_lane;
+  logic [31:0] indirect_select;
+  logic [4:0]  indirect_address;
+  logic [31:0] indirect_lane;
 
   assign scan_phase = phase[1] | phase[3] | phase[4] | phase[5] | phase[6] | phase[10] | phase[11];
 
@@ -105,7 +107,7 @@ module xbs_sched #(
   assign scan_position = 6'(slot_mod_five) * 6'd7 + 6'(scan_step);
   assign scan_read = sched_ready & scan_phase & ~scan_position[5];
   assign indirect_read = indirect_request & sched_ready & scan_phase & scan_position[5] & ~indirect_fetch & ~indirect_done;
-  assign probe_address = scan_position[5] ? indirect_output : scan_position[4:0];
+  assign probe_address = scan_position[5] ? indirect_address : scan_position[4:0];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -123,9 +125,19 @@ module xbs_sched #(
     scan_output <= scan_position[4:0];
     mark_output <= scan_output;
     if (indirect_read) begin
-      indirect_lane <= indirect_input;
+      indirect_lane <= indirect_select;
     end
   end
+
+  // The register port holds the VOQ selection while an indirect read waits, so the selection is
+  // decoded and registered a cycle ahead, away from the SRAM ports across the die.
+  always_ff @(posedge clk) begin
+    indirect_select <= 32'd1 << indirect_input;
+    indirect_address <= indirect_output;
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset)
+    indirect_request |-> $stable({indirect_input, indirect_output}));
 
   logic [31:0] scan_column;
   logic [31:0] mark_column;
@@ -134,7 +146,8 @@ module xbs_sched #(
   assign mark_column = 32'd1 << mark_output;
 
   // the word read for the register port is registered before it crosses the die
-  logic indirect_clk;
+  logic        indirect_clk;
+  logic [45:0] indirect_data;
 
   xbs_clock_gate u_indirect_gate (
     .clk         (clk),
@@ -143,8 +156,15 @@ module xbs_sched #(
     .gated_clk   (indirect_clk)
   );
 
+  always_comb begin
+    indirect_data = '0;
+    for (int p = 0; p < 32; p++) begin
+      indirect_data = indirect_data | sram_rdata[46 * p +: 46] & {46{indirect_lane[p]}};
+    end
+  end
+
   always_ff @(posedge indirect_clk) begin
-    indirect_word <= sram_rdata[46 * indirect_lane +: 46];
+    indirect_word <= indirect_data;
   end
 
   // age past the limit as a window of stamps, bounded from this slot
@@ -309,7 +329,7 @@ module xbs_sched #(
       .next_slot      (next_slot),
       .fill           (fill_busy),
       .fill_address   (fill_address),
-      .probe_read     (scan_read | indirect_read & indirect_input == 5'(p)),
+      .probe_read     (scan_read | indirect_read & indirect_select[p]),
       .probe_address  (probe_address),
       .scan_check     (scan_check),
       .scan_column    (scan_column),

@@ -17,7 +17,7 @@ module xbs_sram_collar (
   input  logic [45:0] bist_write_data,
   input  logic        bist_clear,
   input  logic        bist_compare,
-  input  logic [45:0] bist_expected,
+  input  logic [1:0]  bist_pattern,
   output logic        fail
 );
 
@@ -41,11 +41,19 @@ module xbs_sram_collar (
     .rdata (read_data)
   );
 
-  // sticky compare
+  // sticky compare, one cycle after the read
+  // Each collar keeps its own copy of the pattern of the read, so that no register of the
+  // controller reaches all 32 comparators in the cycle of the read data.
+  logic [1:0] expected;
+
+  always_ff @(posedge clk) begin
+    expected <= bist_pattern;
+  end
+
   always_ff @(posedge clk) begin
     if (reset || bist_clear) begin
       fail <= 1'b0;
-    end else if (bist_compare && read_data != bist_expected) begin
+    end else if (bist_compare && read_data != {23{expected}}) begin
       fail <= 1'b1;
     end
   end
