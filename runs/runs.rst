@@ -50,3 +50,14 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - -16.4
      - 12 tracks
      - not routed
+   * - `04-masks-groute-k1 <04-masks-groute-k1.rst>`_
+     - 6bd5466
+     - 1
+     - global route
+     - 122,646
+     - 16,891
+     - -81.6
+     - -53,735
+     - -28.2
+     - 68 tracks
+     - not routed
