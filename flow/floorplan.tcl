@@ -46,6 +46,12 @@ set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
 set sites [expr {round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set rows [expr {2 * round(sqrt($core_area / $aspect_ratio) / $row_height / 2)}]
+puts [format "outline at %.0f%%: %d rows of %d sites" [expr {100 * $utilization}] $rows $sites]
+
+# the outline frozen with the RTL stands, whatever the netlist now gives
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline rows sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

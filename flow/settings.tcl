@@ -19,6 +19,8 @@ set corners {slow SS fast FF}
 # every flop is counted as its scan twin, and each SRAM input as five delay cells of hold padding
 set utilization 0.60
 set aspect_ratio 1.6
+# rows and sites of the core at RTL freeze, which 60% of the netlist of commit b58ceaa gave
+set frozen_outline {514 4118}
 set core_margin 1.08
 set hold_pad_cells 5
 set hold_pad_master HB1xp67_ASAP7_75t_R
