@@ -10,7 +10,7 @@ with open(pending_path) as pending_file:
         if line.strip() and not line.startswith("#"):
             pending.append(line.split()[0])
 
-line_format = re.compile(r"^(\S+)\s+setup WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps\s+hold WNS\s+(-?[\d.]+) ps$")
+line_format = re.compile(r"^(\S+)\s+setup WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps\s+hold WNS\s+(-?[\d.]+) ps(?:\s+TNS\s+-?[\d.]+ ps)?$")
 failures = 0
 scenes = 0
 with open(summary_path) as summary:
