@@ -214,19 +214,22 @@ Floorplan and power
 
 The outline is a rectangle of aspect 1.6:1 with the long side on the south, fixed at RTL freeze at 60% starting utilization from the synthesized area, with every flip-flop counted as its scan twin and about five delay cells of hold padding budgeted on each of the 1,696 SRAM inputs. The plan's first estimate was about 82,000 cells at K = 2. The trial synthesis gave 178,871 cells at K = 2 and 116,206 at K = 1, so the block is built at K = 1, the count nearest the estimate.
 
-=================================================  ============
-item (K = 1, trial synthesis)                      value
-=================================================  ============
-cells, of which flip-flops                         116,206, 13,574
-standard-cell area with scan twins                 about 15,530 um2
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit b58ceaa. Its synthesis at K = 1 gives the outline below, which the floorplan stage keeps from then on (514 rows of 4,118 sites) whatever later netlists give. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+=================================================  ===================================
+item (K = 1, commit b58ceaa)                       value
+=================================================  ===================================
+cells, of which flip-flops                         122,063, 13,784
+standard-cell area with scan twins                 15,872 um2
 hold padding (5 cells on 1,696 SRAM inputs)        495 um2
 SRAMs (32 x 6.08 x 11.2 um)                        2,179 um2
-core at 60%, aspect 1.6                            220.37 x 137.70 um
-die                                                222.53 x 139.86 um
-SRAM channel, (W - 97.3 - margins) / 8             15.39 um
-=================================================  ============
-
-These figures are estimates until RTL freeze, when the outline is fixed.
+core at 60%, aspect 1.6                            222.372 x 138.780 um (30,861 um2)
+die                                                224.532 x 140.940 um (31,646 um2)
+SRAM channel, (W - 97.3 - margins) / 8             15.64 um
+=================================================  ===================================
 
 The data flow runs from the south edge upward and back. The south band holds the pins, the 32 ingest and commit lanes, each under its own port, and the SRAMs in two rows of 16. Ports 4g to 4g + 3 (g = 0 to 7) are served by one facing pair of SRAMs in each row. A facing pair has one SRAM mirrored so that their pins, all on one edge, face a shared channel, and pairs stand back to back. A row of 16 takes 97.3 um of macro width, so the channel width is (W - 97.3 - margins) / 8. The channel carries the pin escapes, the collar multiplexers and the hold padding only. The weight matrix and the sub-schedulers fill the rest of the core, with column o above output port o and row i at its own height, so that a grant arbiter runs up its column and an accept arbiter along its row. The register block and the BIST controller sit at the west edge beside the AXI pins.
 
