@@ -43,10 +43,10 @@ dict for {port name} $sram {
     set y [expr {$row eq "lower" ? $lower_y : $upper_y}]
     if {$side eq "left"} {
         # mirrored so that its pins face the channel
-        set x [snap $group_left ceil]
+        set x [snap [expr {$group_left + $macro_back_gap / 2}] ceil]
         set orientation MY
     } else {
-        set x [snap [expr {$group_left + $group_pitch - $macro_width}] floor]
+        set x [snap [expr {$group_left + $group_pitch - $macro_width - $macro_back_gap / 2}] floor]
         set orientation R0
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation

@@ -33,6 +33,8 @@ set macro_grid_y 2.16
 set lower_row_band 5.4
 set middle_band 3.9
 set macro_halo_x 0.54
+# back-to-back SRAMs 22 nm apart broke M4 spacing between their supply pins (run 05), so pairs keep this gap
+set macro_back_gap 0.216
 set macro_halo_y 0.27
 set channel_density 30
 

@@ -146,9 +146,15 @@ for {set group 0} {$group < $ports_per_row / 4} {incr group} {
     if {[[[dict get $placed [expr {4 * $group}]] getBBox] yMin] >= [[[dict get $placed [expr {4 * $group + 1}]] getBBox] yMin]} {
         lappend faults "group $group has its outer ports above its inner ones"
     }
+    if {$group > 0} {
+        foreach {left right} [list [expr {4 * $group - 1}] [expr {4 * $group}] [expr {4 * $group - 2}] [expr {4 * $group + 1}]] {
+            set gap [um [expr {[[[dict get $placed $right] getBBox] xMin] - [[[dict get $placed $left] getBBox] xMax]}]]
+            if {$gap < $macro_back_gap - 1e-6} { lappend faults [format "ports %d and %d stand %.3f um apart back to back" $left $right $gap] }
+        }
+    }
 }
 expect {[llength $faults] == 0} "SRAMs in facing pairs, MY beside R0, on grid and on track [join [lrange $faults 0 4] {, }]"
-set expected_channel [expr {([um [$core dx]] - 16 * $macro_width) / 8}]
+set expected_channel [expr {([um [$core dx]] - 16 * $macro_width) / 8 - $macro_back_gap}]
 set widest [tcl::mathfunc::max {*}$channels]
 set narrowest [tcl::mathfunc::min {*}$channels]
 expect {$widest - $narrowest < 0.2 && abs($narrowest - $expected_channel) < 0.2} \
