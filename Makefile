@@ -131,28 +131,62 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 		|| { tail -20 $(RESULTS)/picture.log; exit 1; }
 	convert $(RESULTS)/$*_large.png -resize 800x $@
 
-# the placed netlist against the RTL in functional mode; the RTL leaves scan_out open
+# the placed netlist, and the final one that the finishing stage writes
 $(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
 	@$(call layout,netlist,$(RESULTS)/netlist.log) || { tail -30 $(RESULTS)/netlist.log; exit 1; }
+$(RESULTS)/final.v: $(RESULTS)/final.odb
+	@test -f $@
 
-equivalence: $(RESULTS)/place.v
+# the last netlist of the flow against the RTL in functional mode; the RTL leaves scan_out open
+EQUIVALENCE_NETLIST ?= $(RESULTS)/final.v
+equivalence: $(EQUIVALENCE_NETLIST)
 	$(call prove_equal,$(DESIGN),$(FILELIST),constraints/func.sdc,SUBSCHEDULERS=$(SUBSCHEDULERS),$<,$(RESULTS)/equivalence,clk reg_clk,scan_en=0 test_mode=0,scan_out)
 
-# the test command: sign-off's function checks, the flow through placement, and the project's checks of it
+# every signal net routed and the router's markers on the final layout; each case in tests/cases/route must fail it
+ROUTE_DEF ?= $(RESULTS)/final.def
+route_check_run = LAYOUT_DEF=$(ROUTE_DEF) ROUTE_DRC=$(RESULTS)/reports/eco_drc_final.rpt LAYOUT_CASE=$(1) \
+	openroad -no_splash -exit tests/route_check.tcl
+route-check: $(RESULTS)/final.odb
+	@$(call route_check_run,) > $(RESULTS)/route_check.log 2>&1 || { grep "FAIL\|Error" $(RESULTS)/route_check.log; exit 1; }
+	@grep "^pass\|^listed\|^route check" $(RESULTS)/route_check.log
+
+route-check-cases: $(RESULTS)/final.odb
+	@for case in tests/cases/route/*.tcl; do \
+		if $(call route_check_run,$$case) > $(RESULTS)/route_check_case.log 2>&1; then echo "$$case: passed, but must fail"; exit 1; fi; \
+		echo "$$case: $$(grep -m1 "FAIL\|Error" $(RESULTS)/route_check_case.log)"; \
+	done
+
+# the test command: sign-off's function checks with coverage, the flow through detailed routing and its repair,
+# and the project's checks of the result
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
-	$(MAKE) place
-	python3 tests/slack_gate.py $(RESULTS)/reports/place_summary.txt signoff/pending
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+	$(MAKE) $(RESULTS)/final.odb
+	python3 tests/slack_gate.py $(RESULTS)/reports/eco_summary.txt signoff/pending
 	! python3 tests/slack_gate.py tests/cases/negative_setup_summary.txt tests/cases/pending_without_setup > /dev/null
+	$(MAKE) route-check route-check-cases
 	$(MAKE) check check-cases
+	$(MAKE) skew skew-cases
 	$(MAKE) early
+	$(MAKE) scan-check scan-check-case
+	$(MAKE) reset-check reset-check-case
+	$(MAKE) reset-check-netlist RESET_CHECK_NETLIST=$(RESULTS)/final.v
 	$(MAKE) equivalence
+
+# the whole sign-off: the flow to GDS and the views, the command, and the project's own checks;
+# every part runs, and any failure fails the target
+SIGNOFF_JOBS ?= 4
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) route-check check skew scan-check reset-check reset-check-netlist RESET_CHECK_NETLIST=$(RESULTS)/final.v equivalence \
+		|| status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence route-check route-check-cases ci signoff clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk
