@@ -26,9 +26,9 @@ $(SYNTH_TOOL) ref --top $(1) $(addprefix -G ,$(4)) $(addprefix --lib ,$(equiv_li
 	|| { tail -20 $$folder/ref.log; exit 1; }; \
 $(SYNTH_TOOL) tools/stages.tcl $(EQUIV_THREADS) $$folder/in/stages $(1) $(2) $(3) $$folder/synth.v $$folder/synth $(4) \
 	> $$folder/synth.log 2>&1 || { tail -20 $$folder/synth.log; exit 1; }; \
-sed $(foreach port,$(9),-e '/^ *assign $(port)\[/d' -e '/^ *output .*\b$(port);$$/d' -e '/^ *$(port),$$/d') \
+sed $(foreach port,$(9),-e '/^ *assign $(port)\[/d' -e 's/^\( *\)output\(.*\b$(port);\)$$/\1wire\2/' -e '/^ *$(port),$$/d') \
 	$(5) > $$folder/in/net.v; \
-if grep -qw '$(firstword $(9) -)' $$folder/in/net.v; then echo "$(9) still in the netlist copy"; exit 1; fi; \
+if grep -qE '^ *(output .*\b$(firstword $(9) -);|$(firstword $(9) -),)$$' $$folder/in/net.v; then echo "$(9) still a port of the netlist copy"; exit 1; fi; \
 libs=$$(printf "'%s', " $(equiv_libs)); \
 sed -e 's|@TOP@|$(1)|' -e "s|@LIBERTY@|$${libs%, }|" -e 's|@CLOCKS@|$(call yaml_list,$(7))|' \
 	-e 's|@HELD@|$(subst =,: ,$(call yaml_list,$(8)))|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
