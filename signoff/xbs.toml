@@ -1,6 +1,8 @@
 include = "signoff/xbs.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
+# the block is large for the machine, so every tool gets three times the default time
+patience = 3
 
 [files]
 synth = "build/xbs/synth.v"
