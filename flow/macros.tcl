@@ -55,7 +55,7 @@ dict for {port name} $sram {
 
 # channels keep room for the pin escapes, collar multiplexers and hold padding;
 # the blockage stops short of the tap cells at the ends of the channel rows
-set inset [expr {$macro_halo_x + 0.27}]
+set inset [expr {$macro_back_gap / 2 + $macro_halo_x + 0.27}]
 for {set group 0} {$group < 8} {incr group} {
     set left [expr {$core_left + $group * $group_pitch + $macro_width + $inset}]
     set right [expr {$core_left + ($group + 1) * $group_pitch - $macro_width - $inset}]
