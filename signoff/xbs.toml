@@ -103,3 +103,14 @@ reason = "at SUBSCHEDULERS = 1 the counter has a single state, so it wraps on ev
 module = "xbs_subscheduler"
 text = ["assign slot_offset = 2'(slot_sum >= 3'(SUBSCHEDULERS)"]
 reason = "at SUBSCHEDULERS = 1 slot_sum is always 1, never below K, so the offset is always reduced"
+
+# register port bits that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The register port answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is 0 (Oolite-XBS interface, Responses)."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "Every register is a 32-bit word, and address bits 1:0 are ignored (Oolite-XBS interface, Registers)."
