@@ -13,6 +13,7 @@ module fakeram_32x46 (
 
   int port;
   int fault_port, fault_addr, fault_bit, fault_value;
+  bit [31:0] fault_mask;
   bit fault_on;
   int disturb_port, disturb_addr, disturb_bit;
   bit disturb_on;
@@ -47,11 +48,22 @@ module fakeram_32x46 (
     fault_bit = 0;
     fault_value = 0;
     port = port_from_path($sformatf("%m"));
+    fault_mask = 0;
+    void'($value$plusargs("sram_fault_mask=%h", fault_mask));
     if ($value$plusargs("sram_fault_port=%d", fault_port) && fault_port == port && port >= 0) begin
       void'($value$plusargs("sram_fault_addr=%d", fault_addr));
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
       void'($value$plusargs("sram_fault_value=%d", fault_value));
       fault_on = fault_bit >= 0 && fault_bit < 46;
+    end else if (port >= 0 && port < 32 && fault_mask[port]) begin
+      // each macro of the mask gets its own cell, and odd ports the other stuck value
+      void'($value$plusargs("sram_fault_addr=%d", fault_addr));
+      void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+      void'($value$plusargs("sram_fault_value=%d", fault_value));
+      fault_addr = (fault_addr + port) % 32;
+      fault_bit = (fault_bit + port) % 46;
+      fault_value = fault_value ^ (port % 2);
+      fault_on = fault_bit >= 0;
     end
     disturb_on = 0;
     disturb_port = -1;

@@ -61,8 +61,9 @@ package xbs_model_pkg;
     int K;
     bit k_adopted;
 
-    // stuck-at fault planted in one macro by plusargs, and a read-disturb cell in another
+    // stuck-at faults planted in one macro or a mask of them by plusargs, and a read-disturb cell
     int fault_port, fault_addr, fault_bit, fault_value;
+    bit [31:0] fault_mask;
     int disturb_port;
 
     // reset synchronizers and time
@@ -155,7 +156,9 @@ package xbs_model_pkg;
       fault_addr = 0;
       fault_bit = 0;
       fault_value = 0;
-      if ($value$plusargs("sram_fault_port=%d", fault_port)) begin
+      fault_mask = 0;
+      void'($value$plusargs("sram_fault_mask=%h", fault_mask));
+      if ($value$plusargs("sram_fault_port=%d", fault_port) || fault_mask != 0) begin
         void'($value$plusargs("sram_fault_addr=%d", fault_addr));
         void'($value$plusargs("sram_fault_bit=%d", fault_bit));
         void'($value$plusargs("sram_fault_value=%d", fault_value));
@@ -181,6 +184,8 @@ package xbs_model_pkg;
     function bit [45:0] faulted(int port, int addr, bit [45:0] word);
       if (port == fault_port && addr == fault_addr)
         word[fault_bit] = fault_value[0];
+      else if (fault_mask[port] && addr == (fault_addr + port) % N)
+        word[(fault_bit + port) % 46] = fault_value[0] ^ port[0];
       return word;
     endfunction
 
@@ -1009,6 +1014,7 @@ package xbs_model_pkg;
           for (int i = 0; i < N; i++)
             for (int a = 0; a < N; a++) sram_write(i, a, 0);
           if (fault_port >= 0 && fault_port < N) bist_fail[fault_port] = 1;
+          bist_fail |= fault_mask;
           if (disturb_port >= 0 && disturb_port < N) bist_fail[disturb_port] = 1;
         end
       end

@@ -1053,6 +1053,7 @@ module xbs_tb;
   function automatic bit [31:0] faulty_ports();
     int port;
     bit [31:0] ports = 0;
+    void'($value$plusargs("sram_fault_mask=%h", ports));
     if ($value$plusargs("sram_fault_port=%d", port) && port >= 0 && port < N) ports[port] = 1;
     if ($value$plusargs("sram_disturb_port=%d", port) && port >= 0 && port < N) ports[port] = 1;
     return ports;
