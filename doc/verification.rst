@@ -23,7 +23,7 @@ run                 contents
 `reg_reset`         register-port resets with a read in flight and while idle
 `bist_pass`         BIST after traffic, a STATUS read in the last busy cycle, and traffic after the test
 `bist_fail`         starts refused while ENABLE is set or a lock is held, CTRL writes refused during BIST, and a stuck-at bit in SRAM 5
-`bist_faults`       a stuck-at bit in SRAM 12 and a read-disturbed cell in SRAM 30
+`bist_faults`       a stuck-at cell in every SRAM but SRAM 30, each at its own address and bit and of either value, and a read-disturbed cell in SRAM 30
 `registers`         every register and response case of the interface, strobes, split and simultaneous writes and reads, stalled responses, own thresholds, and indirect reads during initialization, traffic and idle
 ==================  ==========================================================================================
 
@@ -49,13 +49,13 @@ Sign-off measures line and branch coverage of the RTL over all runs, and draws m
 ================  ==================  =====  ===================================================================
 figure            result              bar    run
 ================  ==================  =====  ===================================================================
-lines             471 of 471, 100%    90%    `signoff run signoff/xbs.toml --only coverage`, commit 35008d5
+lines             477 of 477, 100%    90%    `signoff run signoff/xbs.toml --only coverage`, commit c335103
 branches          191 of 191, 100%    90%    same run
-mutants, all      27 of 30, 2 hung    26     `signoff run signoff/xbs.toml --only lock,design,bench,mutants`, commit 1e7dac0
+mutants, all      27 of 30, 2 hung    26     `signoff run signoff/xbs.toml --only lock,design,bench,mutants`, commit 9d05fc1
 mutants, control  20 of 20            14     same run
 ================  ==================  =====  ===================================================================
 
-Two branches are excluded in signoff/xbs.toml, because one sub-scheduler never takes them: the count-up of the slot counter modulo K, and the unreduced run offset of the sub-scheduler.
+Two branches are excluded in signoff/xbs.toml, because one sub-scheduler never takes them: the count-up of the slot counter modulo K, and the unreduced run offset of the sub-scheduler. Without the exclusions these two are the only branches left uncovered.
 
 Three mutants survive, and no test can catch them in simulation:
 
