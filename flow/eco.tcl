@@ -35,7 +35,10 @@ global_route -start_incremental
 set_repair_price
 repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_options
 unset_dont_use HB*_ASAP7_75t_R
-repair_timing -hold -hold_margin $hold_margin {*}$eco_repair_options
+# At the tree's 5 ps margin, repair padded 1,961 endpoints for 50 misses in run 06 and the
+# incremental route overflowed, so the routed layout keeps a smaller margin.
+set eco_hold_margin 2
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options
 set_dont_use HB*_ASAP7_75t_R
 
 # only new and resized cells move in legalization
