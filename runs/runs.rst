@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports with estimated parasitics. Hold is with ideal clocks until the clock tree is built. Area is the standard-cell and SRAM area of the synthesized netlist.
+Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. DRC is the count of the router's own check. Area is the standard-cell and SRAM area of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,25 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - -28.2
      - 68 tracks
      - not routed
+   * - `05-routed-k1 <05-routed-k1.rst>`_
+     - b58ceaa
+     - 1
+     - routed, repaired, GDS, sign-off
+     - 122,063
+     - 16,845
+     - -53.7
+     - -28,387
+     - +5.0
+     - 1 track
+     - 354
+   * - `06-sram-gap-k1 <06-sram-gap-k1.rst>`_
+     - a8006b6
+     - 1
+     - routed, repaired, GDS
+     - 122,063
+     - 16,845
+     - -57.7
+     - -27,937
+     - +1.6
+     - none; 2 tracks in the repair
+     - 0
