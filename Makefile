@@ -156,6 +156,15 @@ route-check-cases: $(RESULTS)/final.odb
 		echo "$$case: $$(grep -m1 "FAIL\|Error" $(RESULTS)/route_check_case.log)"; \
 	done
 
+# The final netlist is also checked: a difference always fails, and an undecided proof fails unless
+# signoff/pending lists it under equivalence_final.
+equivalence-final: $(RESULTS)/final.v
+	@status=0; $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(RESULTS)/final.v || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^equivalence_final " signoff/pending \
+		&& grep -q "Verdict: INCONCLUSIVE" $(RESULTS)/equivalence/run.log; then \
+		echo "listed: the final netlist's proof is undecided (equivalence_final in signoff/pending)"; status=0; \
+	fi; exit $$status
+
 # the test command: sign-off's function checks with coverage, the flow through detailed routing and its repair,
 # and the project's checks of the result
 ci:
@@ -170,7 +179,8 @@ ci:
 	$(MAKE) scan-check scan-check-case
 	$(MAKE) reset-check reset-check-case
 	$(MAKE) reset-check-netlist RESET_CHECK_NETLIST=$(RESULTS)/final.v
-	$(MAKE) equivalence
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/place.v
+	$(MAKE) equivalence-final
 
 # the whole sign-off: the flow to GDS and the views, the command, and the project's own checks;
 # every part runs, and any failure fails the target
@@ -186,7 +196,7 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence route-check route-check-cases ci signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence route-check route-check-cases equivalence-final ci signoff clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk
