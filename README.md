@@ -1,40 +1,44 @@
 # Oolite-XBS
 
-Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-cycle slot it computes one packet-mode matching of the 32x32 crossbar by iterative longest-queue-first with round-robin tie breaks and a starvation guard, and presents a grant to each input and a select to each output. It is one flat block, `xbs`, in ASAP7 at 1.25 GHz, with 32 single-port SRAMs (`fakeram_32x46`), an AXI4-Lite register port at 625 MHz, March C- BIST of all SRAMs, and full scan. The specification is [doc/plan.rst](doc/plan.rst) and the ports and registers are given in [doc/interface.rst](doc/interface.rst).
+Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-cycle slot it computes one packet-mode matching of the 32x32 crossbar by iterative longest-queue-first with round-robin tie breaks and a starvation guard, and presents a grant to each input and a select to each output. It is one flat block, `xbs`, in ASAP7 at 1.25 GHz, with 32 single-port SRAMs (`fakeram_32x46`), an AXI4-Lite register port at 625 MHz, March C- BIST of all SRAMs, and full scan. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are given in [doc/interface.rst](doc/interface.rst), the scan chains in [doc/scan.rst](doc/scan.rst) and the testbench in [doc/verification.rst](doc/verification.rst).
 
-![Placed layout](runs/place-k1.png)
+![Routed layout](runs/final-06.png)
 
-The design is not signed off. It has been taken through placement, a first clock tree and global routing; detailed routing, GDS and the full sign-off run are the next stage of work.
+The design is not signed off. The RTL is frozen at commit b58ceaa, and the full flow runs from it to GDS and the views for integration. The whole sign-off run on run 05's layout failed on setup timing, static IR drop, slew and six register-port bits that were then listed with their reasons; its misses stand in [signoff/pending](signoff/pending) and in [runs/05-routed-k1.rst](runs/05-routed-k1.rst). The request stage of the matching iteration misses the 0.8 ns clock by about 53 ps at the slow corner after routing.
 
 ## Targets and results
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.8 ns | placed setup WNS -16.4 ps in `func` and `bist` (2.1% of the period, estimated parasitics); -89.7 ps after the clock tree and -160.0 ps at global route | runs 02-trial-k1 (fb6ad94) and 03-tree-groute-k1 (9f02105) |
-| register clock | 1.6 ns, synchronous | timed with the core clock in the same runs | run 02-trial-k1 |
-| modes | func, shift, bist | four constraint sets (capture added), sign-off's early check passes lock, sdc, constrained and exceptions in all | `make early` on run 02's DEF |
-| throughput | one matching per slot | 1.000 matchings per slot, 28.66 pairs per slot (saturated workload) | `signoff run --only bench`, commit b8b0c76 |
-| iteration, final accept to ports | 4 and 6 cycles | 4 and 6 by construction, asserted in the RTL and checked against the model in every cycle | testbench, all runs |
-| BIST | all 32 SRAMs within 2,000 cycles | 642 cycles, pass and planted-fault runs | testbench runs `bist_pass`, `bist_fail` |
-| cells | about 82,000 (estimate) | 116,206 at one sub-scheduler, 178,871 at two | runs 01 and 02 |
-| outline | 1.6:1, long side south, 60% start | die 222.53 x 139.86 um, 60% start, 65.6% placed | run 02-trial-k1 |
-| SLVT share | at most 28% of cells | 26.6% | run 02-trial-k1 |
-| scan | 16 chains within 10% | 16 chains of 848 or 849 flip-flops (stitched, not yet simulated) | run 02-trial-k1 |
-| port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival; met at placement (no failing port path) | run 02-trial-k1 |
-| layers | signals M1 to M7, pins M4 to M7 | pins placed on the stated sides and layers; not routed | `make check` |
-| clock trees | reg_clk within 30 ps of the clk tree's mean | 20.7 ps (SS) and 20.1 ps (FF), estimated wires | run 03-tree-groute-k1, `make skew` |
-| routing | no overflow, no DRC | 12 tracks of overflow at global route; not routed in detail | run 03-tree-groute-k1 |
-| static IR drop | at most 2.5% per rail | not measured: no routed layout | |
+| core clock at SS, 0.63 V, 100 C | 0.8 ns | setup WNS -53.2 ps in `func` and `bist`, 1,128 of 30,199 endpoints, on the request stage; +15.9 ps placed | run 05 sign-off |
+| hold | 8 ps uncertainty | met in every mode and corner | run 05 sign-off |
+| register clock | 1.6 ns, synchronous | `reg_clk` tree 1.7 ps (SS) and 7.0 ps (FF) from the `clk` tree's mean insertion, within the 30 ps of review finding R10 | run 05, `make skew` |
+| modes | func, shift, bist | four constraint sets (capture added), each timed at SS, TT and FF; shift and capture meet | run 05 sign-off |
+| throughput | one matching per slot | 1.000 matchings per slot, 28.66 pairs per slot (saturated workload) | bench run `workload` |
+| iteration, final accept to ports | 4 and 6 cycles | 4 and 6, asserted in the RTL and checked against the model in every cycle | testbench, all runs |
+| BIST | all 32 SRAMs within 2,000 cycles | 642 cycles, pass and planted-fault runs | runs `bist_pass`, `bist_fail`, `bist_faults` |
+| cells | about 82,000 (estimate) | 122,063 synthesized at one sub-scheduler (178,871 at two) | RTL freeze, runs 01 and 05 |
+| outline | 1.6:1, long side south, 60% start | die 224.532 x 140.940 um (31,646 um2), frozen at RTL freeze; 67% placed | run 05, `make check` |
+| SLVT share | at most 28% of cells | 25.1% placed | run 05, `make check` |
+| scan | 16 chains within 10% | 16 chains of 861 or 862 flip-flops, every chain shifted whole in simulation | `make check`, `make scan-check` |
+| port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival after the tree | constraints/, sign-off timing |
+| layers | signals M1 to M7, pins M4 to M7 | no signal wire on M8 or M9, pins on their sides and layers | `make check`, sign-off routing |
+| routing | no overflow, no DRC | global route without overflow; no router marker, every net routed (354 markers in run 05 between SRAM pairs 22 nm apart, fixed in run 06) | run 06, `make route-check` |
+| static IR drop | at most 2.5% per rail | 13.4% on VDD, 12.8% on VSS, worst at SRAM 8 | run 05 sign-off |
+| coverage | 90% of lines and branches | 477 of 477 lines and 191 of 191 branches, two branches excluded with reasons | `signoff run --only coverage`, commit c335103 |
 
-The placed netlist with scan is proved equal to the RTL (`make equivalence`, scan_en and test_mode held at 0). Mutants are caught within the sign-off bars: 27 caught and 2 hung of 30 drawn over all modules, and 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 2ed3511). The one survivor inverts the clock of one clock gate whose register is read only a full cycle later, so no port shows it while `scan_en` is 0.
+The design is flat, so flat timing across a hierarchy does not apply. The equivalence checker proved run 05's final netlist equal to the RTL with `scan_en` and `test_mode` held at 0 (`make equivalence`, 54 s), but left run 06's final netlist undecided after 940 s, while its placed netlist was proved in 52 s. The test command therefore proves the placed netlist and also checks the final one, where a difference fails and an undecided proof stands as a listed miss (`equivalence_final` in signoff/pending). A four-state simulation of the final netlist shows no control output unknown after either reset (`make reset-check-netlist`). Mutants: 27 of 30 caught over all modules (2 of them by hanging the run), 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 9d05fc1); the three survivors and why no simulation can see them are given in doc/verification.rst.
 
 Known weaknesses, each listed where it is measured:
 
-- The run-start flag of the sub-scheduler fans out to all 32 request filters and sets the clock after the tree; the scanner's mark from the SRAM read data into the matrix is the next path (run 03).
-- The placed layout keeps a tie cell and a buffer on each of the 16 scan outputs, left by port buffering before the chains were stitched; they drive nothing.
-- On the placed netlist `scan_out[3]` is unknown for three cycles after reset, because its chain ends on a register without reset. The reset check passes on the RTL and the synthesized netlist, where the scan outputs are still tied low.
-- At K = 2 the design misses placed timing by 68 ps and is not the build of record (run 01).
-- A new run's first iteration does not yet see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot. Coverage, gate-level simulation, equivalence of the routed netlist, timing with extracted parasitics, power, IR drop, DRC and LVS have not been run. Open items stand in [signoff/pending](signoff/pending).
+- The request stage of the iteration (claimed mask, request mask and the two steps of the largest-key filter over a matrix column) is 450 ps of logic in 17 to 19 gates plus a route of about twice the distance, and misses by 54 ps after repair (run 05). Its capture registers sit behind a clock gate and are clocked about 35 ps ahead of their sources.
+- The power grid drops 13.4% on VDD at SRAM 8 against the 2.5% limit (run 05 sign-off); it has not been sized for the SRAM rows.
+- 152 pins exceed the 0.32 ns slew limit at SS, on long nets between repair buffers (run 05 sign-off).
+- Hold repair after the clock tree could not pad the report inputs beside the SRAMs, where the rows are full; the repair at global route and on the routed layout closed hold, with about 1,400 buffers on the routed layout of run 06.
+- A new run's first iteration does not see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot.
+- Two terms of the starvation scanner are redundant with each other (the commit register's claim in the age test of phase 7 and in the mark), which is why two mutants survive.
+- At K = 2 the design missed placed timing by 68 ps and is not the build of record (run 01).
+- The kit has no GDS for `fakeram_32x46`, so the SRAMs are empty cells in the merged GDS.
 
 ## Layout of the repository
 
@@ -43,23 +47,29 @@ Known weaknesses, each listed where it is measured:
 | rtl/ | SystemVerilog RTL, one module per file, listed in rtl/files.f |
 | tb/ | reference model, SRAM model and the self-checking testbench |
 | constraints/ | SDC for the `func`, `bist`, `shift` and `capture` modes |
-| flow/ | layout stages (floorplan, macros, pins, power grid, scan, placement) and their settings |
+| flow/ | layout stages from the floorplan to the final views, and their settings |
 | tools/ | how each tool is called, the synthesis script, and the tools' versions |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| tests/ | project checks (layout targets, slack gate) and the bad inputs on which they fail |
-| doc/ | specification, interface and design review |
+| tests/ | project checks (layout, route, skew, scan shift, reset, slack gate) and the bad inputs on which they fail |
+| doc/ | specification, interface, scan, verification and design review |
 | runs/ | table and records of the deciding runs |
 
 ## Building and testing
 
-The flow needs the tools named in [tools/README.rst](tools/README.rst), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, and the installed sign-off command `signoff`, whose `SIGNOFF PASS` alone counts as signed off. Make `build/` a link to a scratch folder first if the checkout is small.
+The flow needs the tools named in [tools/README.rst](tools/README.rst), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout's Python module, and the installed sign-off command `signoff`, whose `SIGNOFF PASS` alone counts as signed off. Make `build/` a link to a scratch folder first if the checkout is small.
 
-    make ci          # the test command: sign-off's function checks, synthesis, placement, early sign-off, layout checks, equivalence
-    make bench       # every testbench run in Verilator
-    make place       # synthesis through placement
-    make early       # sign-off's constraint checks on the placed layout
-    make check       # floorplan and scan targets of the placed layout
-    make reset-check # no control output unknown after reset, four-state, on the RTL (reset-check-netlist: synthesized netlist)
-    make cts groute  # clock trees and global route (run 03; not yet part of the test command)
+    make ci            # the test command: sign-off's function checks with coverage, the flow through detailed routing
+                       # and its repair, the slack gate, route, layout, skew, scan and reset checks, early sign-off, equivalence
+    make signoff       # the flow to GDS and the views, the whole sign-off run, and the project's own checks
+    make bench         # every testbench run in Verilator
+    make place         # synthesis through placement
+    make route eco     # detailed routing, and repair on the routed layout
+    make views         # final layout, netlist, GDS, LEF, Liberty and SPEF per corner, SDC
+    make check         # floorplan and scan targets of the placed layout
+    make route-check   # every net routed and no router marker on the final layout
+    make skew          # insertion and skew of both clock trees at each corner
+    make scan-check    # every chain shifted whole in a four-state simulation of the placed netlist
+    make reset-check   # no control output unknown after reset, four-state (reset-check-netlist: a netlist)
+    make equivalence   # the final netlist against the RTL (EQUIVALENCE_NETLIST names another)
 
 Each stage reruns only when the content of its inputs changes.
