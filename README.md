@@ -59,7 +59,8 @@ Known weaknesses, each listed where it is measured:
 The flow needs the tools named in [tools/README.rst](tools/README.rst), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout's Python module, and the installed sign-off command `signoff`, whose `SIGNOFF PASS` alone counts as signed off. Make `build/` a link to a scratch folder first if the checkout is small.
 
     make ci            # the test command: sign-off's function checks with coverage, the flow through detailed routing
-                       # and its repair, the slack gate, route, layout, skew, scan and reset checks, early sign-off, equivalence
+                       # and its repair, the slack gate, route, layout, skew, scan and reset checks, early sign-off,
+                       # equivalence of the placed netlist and the check of the final one
     make signoff       # the flow to GDS and the views, the whole sign-off run, and the project's own checks
     make bench         # every testbench run in Verilator
     make place         # synthesis through placement
