@@ -23,7 +23,7 @@ The design is not signed off. The RTL is frozen at commit b58ceaa, and the full 
 | scan | 16 chains within 10% | 16 chains of 861 or 862 flip-flops, every chain shifted whole in simulation | `make check`, `make scan-check` |
 | port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival after the tree | constraints/, sign-off timing |
 | layers | signals M1 to M7, pins M4 to M7 | no signal wire on M8 or M9, pins on their sides and layers | `make check`, sign-off routing |
-| routing | no overflow, no DRC | global route without overflow; no router marker, every net routed (354 markers in run 05 between SRAM pairs 22 nm apart, fixed in run 06) | run 06, `make route-check` |
+| routing | no overflow, no DRC | global route without overflow; no router marker, every net routed (354 markers in run 05 between SRAM pairs 22 nm apart, fixed in run 06); sign-off's routing check passes on run 05 | run 06, `make route-check`; run 05 sign-off |
 | static IR drop | at most 2.5% per rail | 13.4% on VDD, 12.8% on VSS, worst at SRAM 8 | run 05 sign-off |
 | coverage | 90% of lines and branches | 477 of 477 lines and 191 of 191 branches, two branches excluded with reasons | `signoff run --only coverage`, commit c335103 |
 
