@@ -76,7 +76,12 @@ as far as they had come when this record was written:
           fail setup/func/SS: -0.053154 ns (at least 0), u_sched.g_run[0].u_subscheduler.matched[11]$_SDFF_PP0_/QN
                to u_sched.g_run[0].u_subscheduler.g_request[5].candidate_q[22]$_DFF_P_/D; 1128 of 30199 endpoints miss
 
-Hold met in every mode and corner, so the pending row for it was removed. The six register-port
+  FAIL  gatesim      0 of 24 items passed
+          fail synth/test=workload: fails from ones: BENCH FAIL test=workload: cycle 0 slot 0 phase 0:
+               write response with no access in flight
+
+Every run of the gate-level simulation passes from three random starts on both netlists and fails
+only from the all-ones start, at 3 ns, before either reset has acted. Hold met in every mode and corner, so the pending row for it was removed. The six register-port
 bits are fixed by the interface (responses OKAY or SLVERR only, word addresses) and are now listed
 under [[allow]] with their reasons. The IR drop and slew misses are new and stand in
 signoff/pending. The routing check passed: it leaves out markers between the macros' own shapes, which the
