@@ -4,7 +4,7 @@ Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-
 
 ![Routed layout](runs/final-06.png)
 
-The design is not signed off. The RTL is frozen at commit b58ceaa, and the full flow runs from it to GDS and the views for integration. The whole sign-off run on run 05's layout failed on setup timing, static IR drop, slew and six register-port bits that were then listed with their reasons; its misses stand in [signoff/pending](signoff/pending) and in [runs/05-routed-k1.rst](runs/05-routed-k1.rst). The request stage of the matching iteration misses the 0.8 ns clock by about 53 ps at the slow corner after routing.
+The design is not signed off. The RTL is frozen at commit b58ceaa, and the full flow runs from it to GDS and the views for integration. The whole sign-off run on run 05's layout passed DRC, LVS, routing, equivalence, crossings, bench and coverage, and failed on setup timing, static IR drop, slew, gate-level runs from an all-ones start, and six register-port bits that were then listed with their reasons; its misses stand in [signoff/pending](signoff/pending) and in [runs/05-routed-k1.rst](runs/05-routed-k1.rst). The request stage of the matching iteration misses the 0.8 ns clock by about 53 ps at the slow corner after routing.
 
 ## Targets and results
 
@@ -24,6 +24,7 @@ The design is not signed off. The RTL is frozen at commit b58ceaa, and the full 
 | port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival after the tree | constraints/, sign-off timing |
 | layers | signals M1 to M7, pins M4 to M7 | no signal wire on M8 or M9, pins on their sides and layers | `make check`, sign-off routing |
 | routing | no overflow, no DRC | global route without overflow; no router marker, every net routed (354 markers in run 05 between SRAM pairs 22 nm apart, fixed in run 06); sign-off's routing check passes on run 05 | run 06, `make route-check`; run 05 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes (69 of 345 windows drawn; 44,181 markers in 16 rules that stock blocks break too), LVS passes with the SRAMs as black boxes | run 05 sign-off |
 | static IR drop | at most 2.5% per rail | 13.4% on VDD, 12.8% on VSS, worst at SRAM 8 | run 05 sign-off |
 | coverage | 90% of lines and branches | 477 of 477 lines and 191 of 191 branches, two branches excluded with reasons | `signoff run --only coverage`, commit c335103 |
 
