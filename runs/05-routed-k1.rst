@@ -85,5 +85,5 @@ only from the all-ones start, at 3 ns, before either reset has acted. Hold met i
 bits are fixed by the interface (responses OKAY or SLVERR only, word addresses) and are now listed
 under [[allow]] with their reasons. The IR drop and slew misses are new and stand in
 signoff/pending. The routing check passed: it leaves out markers between the macros' own shapes, which the
-project's route check counts. The DRC deck ran on 69 of the die's 345 windows in 2 h 42 min at three
-jobs, and its 44,181 markers lie in 16 rules that stock blocks break too.
+project's route check counts. The DRC deck ran on 69 of the die's 345 windows, ending 9,697 s into the
+run at three jobs, and its 44,181 markers lie in 16 rules that stock blocks break too.
