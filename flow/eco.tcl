@@ -41,6 +41,9 @@ set eco_hold_margin 2
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options
 set_dont_use HB*_ASAP7_75t_R
 
+# slew of the nets that the repairs lengthened, the scan enable's among them
+repair_design {*}$design_repair_options -slew_margin $slew_margin
+
 # only new and resized cells move in legalization
 set locked {}
 dict for {name master} $standing {
@@ -91,3 +94,4 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
 write_timing_summary $results/reports/eco_summary.txt
 foreach scene {slow fast bist_slow} { report_worst_paths $scene 30 $results/reports/eco_paths_$scene.tsv }
 write_failing_paths $results/reports/eco_failing.json
+report_check_types -max_slew -max_capacitance -violators > $results/reports/eco_limits.rpt

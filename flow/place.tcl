@@ -21,7 +21,7 @@ source flow/chains.tcl
 
 # drive limits, the scan enable and collar select trees included
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options
 detailed_placement
 
 # setup at both corners, in both modes; a missed clock is worth more area than the default price

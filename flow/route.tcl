@@ -18,7 +18,7 @@ write_timing_summary $results/reports/groute_unrepaired.txt
 
 # setup at the slow corner, then hold at the fast one with the delay cells free
 set_repair_price
-repair_design
+repair_design {*}$design_repair_options -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use HB*_ASAP7_75t_R
 repair_timing -hold -hold_margin $hold_margin

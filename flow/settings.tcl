@@ -50,6 +50,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set strap_pitch 10.8
 set mesh_pitch 21.6
+set top_mesh_pitch 5.4
 
 # clock tree
 # the register domain's mean insertion stays within clock_balance_limit of the core tree's
@@ -61,6 +62,9 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 5
 set early_clock_levels 2
+# the request stage's capture registers were clocked 47 to 57 ps ahead of their launch registers behind
+# the clock gates (run 06), so the tree may spend this much skew where a late path gains by it
+set clock_useful_skew 40
 
 # routing
 set signal_layers M2-M7
@@ -69,6 +73,9 @@ set clock_layers M4-M7
 # SRAMs and their grid as blockage, and in its 0.57 um gcells any reserve on top takes a whole track where
 # two to four are left, so only M7, which is least used, keeps one
 set routing_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0.10}
+# sign-off's extraction read slews about 15% above the flow's on the scan enable leaves (run 05), so repair
+# after routing keeps a fifth of the limit in hand
+set slew_margin 20
 
 # detailed route
 # the rows are filled after routing, and the decap cells' own M1 would meet the wires, so plain fillers only,
