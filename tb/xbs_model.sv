@@ -68,7 +68,7 @@ package xbs_model_pkg;
 
     // reset synchronizers and time
     bit sync1, sync2, sync3, reg_sync1, reg_sync2;
-    bit known;
+    bit known, reg_known;
     bit in_reset;
     int reset_run;
     longint edges;
@@ -648,6 +648,7 @@ package xbs_model_pkg;
         bit reg_reset_cycle = !reg_sync2;
         reg_sync2 = reg_sync1;
         reg_sync1 = p.reg_rst_n;
+        if (reg_reset_cycle) reg_known = 1;
         // a register-port reset abandons the transfer in flight, whose response may or may not come
         if (!p.reg_rst_n)
           foreach (pend[n]) pend[n].abandoned = 1;

@@ -148,7 +148,9 @@ module xbs_tb;
     if (model.known && errors < max_errors) begin
       judged_cycles++;
       compare_outputs();
-      model.check_responses(bvalid === 1'b1, bresp, rvalid === 1'b1, rresp, rdata);
+      // the register port is judged only once its own reset has acted, because its synchronizer can
+      // start released and its responses then hold their power-up values (bvalid high from all ones)
+      if (model.reg_known) model.check_responses(bvalid === 1'b1, bresp, rvalid === 1'b1, rresp, rdata);
       if (model.error != "") begin
         fail(model.error);
         model.error = "";
