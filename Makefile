@@ -138,9 +138,11 @@ $(RESULTS)/final.v: $(RESULTS)/final.odb
 	@test -f $@
 
 # the last netlist of the flow against the RTL in functional mode; the RTL leaves scan_out open
+EQUIVALENCE_CLOCKS := clk reg_clk
+EQUIVALENCE_HELD := scan_en=0 test_mode=0
 EQUIVALENCE_NETLIST ?= $(RESULTS)/final.v
 equivalence: $(EQUIVALENCE_NETLIST)
-	$(call prove_equal,$(DESIGN),$(FILELIST),constraints/func.sdc,SUBSCHEDULERS=$(SUBSCHEDULERS),$<,$(RESULTS)/equivalence,clk reg_clk,scan_en=0 test_mode=0,scan_out)
+	$(call prove_equal,$(DESIGN),$(FILELIST),constraints/func.sdc,SUBSCHEDULERS=$(SUBSCHEDULERS),$<,$(RESULTS)/equivalence,$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_HELD),scan_out)
 
 # every signal net routed and the router's markers on the final layout; each case in tests/cases/route must fail it
 ROUTE_DEF ?= $(RESULTS)/final.def
@@ -156,14 +158,31 @@ route-check-cases: $(RESULTS)/final.odb
 		echo "$$case: $$(grep -m1 "FAIL\|Error" $(RESULTS)/route_check_case.log)"; \
 	done
 
-# The final netlist is also checked: a difference always fails, and an undecided proof fails unless
-# signoff/pending lists it under equivalence_final.
-equivalence-final: $(RESULTS)/final.v
-	@status=0; $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(RESULTS)/final.v || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "^equivalence_final " signoff/pending \
-		&& grep -q "Verdict: INCONCLUSIVE" $(RESULTS)/equivalence/run.log; then \
-		echo "listed: the final netlist's proof is undecided (equivalence_final in signoff/pending)"; status=0; \
-	fi; exit $$status
+# The final netlist is proved through the placed one, because the logic that timing repair rebuilds after
+# placement left the direct proof undecided. The RTL is proved against the placed netlist and the placed
+# netlist against the final one, and both proofs must pass.
+EQUIVALENCE_PLACED ?= $(RESULTS)/place.v
+EQUIVALENCE_FINAL ?= $(RESULTS)/final.v
+equivalence-final: $(EQUIVALENCE_PLACED) $(EQUIVALENCE_FINAL)
+	$(call prove_equal,$(DESIGN),$(FILELIST),constraints/func.sdc,SUBSCHEDULERS=$(SUBSCHEDULERS),$(EQUIVALENCE_PLACED),$(RESULTS)/equivalence_placed,$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_HELD),scan_out)
+	$(call prove_netlists,$(DESIGN),$(EQUIVALENCE_PLACED),$(EQUIVALENCE_FINAL),$(RESULTS)/equivalence_final,$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_HELD),scan_out)
+
+# each script in tests/cases/equivalence spoils a copy of the final netlist, which must then differ from the placed one
+equivalence-final-cases: $(EQUIVALENCE_PLACED) $(EQUIVALENCE_FINAL)
+	@mkdir -p $(RESULTS)
+	@for case in tests/cases/equivalence/*.py; do \
+		python3 $$case $(EQUIVALENCE_FINAL) $(RESULTS)/equivalence_case.v > $(RESULTS)/equivalence_case.log || exit 1; \
+		status=0; $(MAKE) --no-print-directory equivalence-link EQUIVALENCE_FINAL=$(RESULTS)/equivalence_case.v \
+			>> $(RESULTS)/equivalence_case.log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
+		grep -q "^equivalence: exit 1 after" $(RESULTS)/equivalence_case.log \
+			|| { echo "$$case: failed for another reason"; tail -5 $(RESULTS)/equivalence_case.log; exit 1; }; \
+		echo "$$case: $$(head -1 $(RESULTS)/equivalence_case.log), $$(grep -m1 "^equivalence: exit" $(RESULTS)/equivalence_case.log)"; \
+	done
+
+# the placed netlist against the final one alone
+equivalence-link: $(EQUIVALENCE_PLACED) $(EQUIVALENCE_FINAL)
+	$(call prove_netlists,$(DESIGN),$(EQUIVALENCE_PLACED),$(EQUIVALENCE_FINAL),$(RESULTS)/equivalence_link,$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_HELD),scan_out)
 
 # the test command: sign-off's function checks with coverage, the flow through detailed routing and its repair,
 # and the project's checks of the result
@@ -179,8 +198,7 @@ ci:
 	$(MAKE) scan-check scan-check-case
 	$(MAKE) reset-check reset-check-case
 	$(MAKE) reset-check-netlist RESET_CHECK_NETLIST=$(RESULTS)/final.v
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/place.v
-	$(MAKE) equivalence-final
+	$(MAKE) equivalence-final equivalence-final-cases
 
 # the whole sign-off: the flow to GDS and the views, the command, and the project's own checks;
 # every part runs, and any failure fails the target
@@ -188,7 +206,7 @@ SIGNOFF_JOBS ?= 4
 signoff: views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) route-check check skew scan-check reset-check reset-check-netlist RESET_CHECK_NETLIST=$(RESULTS)/final.v equivalence \
+	$(MAKE) route-check check skew scan-check reset-check reset-check-netlist RESET_CHECK_NETLIST=$(RESULTS)/final.v equivalence-final \
 		|| status=1; \
 	exit $$status
 
@@ -196,7 +214,7 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence route-check route-check-cases equivalence-final ci signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence route-check route-check-cases equivalence-final equivalence-final-cases equivalence-link ci signoff clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk

@@ -35,4 +35,8 @@ check on the RTL, its case, and on the final netlist.
 Equivalence of the final netlist with the RTL ended undecided (exit 2) after 940 s of the 1,200 s
 budget: the search found no relation between the registers, where run 05's final netlist was
 proved in 54 s. Both came from the same netlist and differ only in placement and in the logic that
-timing repair rebuilt. That is a failed check, and it is listed as one.
+timing repair rebuilt. That is a failed check. The final netlist is now proved through the placed
+one instead: the RTL against the placed netlist in 61 s, then the placed netlist against the final
+one in 36 s, both equivalent with three threads of the checker. The two netlists hold the same
+13,784 flip-flops by name, and the layout tool reports no register that it copied, merged or
+removed, so the second proof needs no hints.

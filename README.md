@@ -28,7 +28,7 @@ The design is not signed off. The RTL is frozen at commit b58ceaa, and the full 
 | static IR drop | at most 2.5% per rail | 13.4% on VDD, 12.8% on VSS, worst at SRAM 8 | run 05 sign-off |
 | coverage | 90% of lines and branches | 477 of 477 lines and 191 of 191 branches, two branches excluded with reasons | `signoff run --only coverage`, commit c335103 |
 
-The design is flat, so flat timing across a hierarchy does not apply. The equivalence checker proved run 05's final netlist equal to the RTL with `scan_en` and `test_mode` held at 0 (`make equivalence`, 54 s), but left run 06's final netlist undecided after 940 s, while its placed netlist was proved in 52 s. The test command therefore proves the placed netlist and also checks the final one, where a difference fails and an undecided proof stands as a listed miss (`equivalence_final` in signoff/pending). A four-state simulation of the final netlist shows no control output unknown after either reset (`make reset-check-netlist`). Mutants: 27 of 30 caught over all modules (2 of them by hanging the run), 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 9d05fc1); the three survivors and why no simulation can see them are given in doc/verification.rst.
+The design is flat, so flat timing across a hierarchy does not apply. The equivalence checker proved run 05's final netlist equal to the RTL with `scan_en` and `test_mode` held at 0 (`make equivalence`, 54 s), but left run 06's final netlist undecided after 940 s. The final netlist is therefore proved through the placed one (`make equivalence-final`): the RTL against the placed netlist, then the placed netlist against the final one, and both proofs must pass. On run 06 they took 61 s and 36 s, and on run 05 48 s and 25 s. A copy of run 06's final netlist with one AND at a register's data pin made an OR failed the second proof with a difference at `grant_data[0]`. A four-state simulation of the final netlist shows no control output unknown after either reset (`make reset-check-netlist`). Mutants: 27 of 30 caught over all modules (2 of them by hanging the run), 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 9d05fc1); the three survivors and why no simulation can see them are given in doc/verification.rst.
 
 Known weaknesses, each listed where it is measured:
 
@@ -62,7 +62,7 @@ The flow needs the tools named in [tools/README.rst](tools/README.rst), the ASAP
 
     make ci            # the test command: sign-off's function checks with coverage, the flow through detailed routing
                        # and its repair, the slack gate, route, layout, skew, scan and reset checks, early sign-off,
-                       # equivalence of the placed netlist and the check of the final one
+                       # equivalence of the final netlist through the placed one, and its failing case
     make signoff       # the flow to GDS and the views, the whole sign-off run, and the project's own checks
     make bench         # every testbench run in Verilator
     make place         # synthesis through placement
@@ -74,5 +74,6 @@ The flow needs the tools named in [tools/README.rst](tools/README.rst), the ASAP
     make scan-check    # every chain shifted whole in a four-state simulation of the placed netlist
     make reset-check   # no control output unknown after reset, four-state (reset-check-netlist: a netlist)
     make equivalence   # the final netlist against the RTL (EQUIVALENCE_NETLIST names another)
+    make equivalence-final  # the RTL against the placed netlist, and the placed netlist against the final one
 
 Each stage reruns only when the content of its inputs changes.
