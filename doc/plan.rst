@@ -233,4 +233,6 @@ SRAM channel, (W - 97.3 - margins) / 8             15.64 um
 
 The data flow runs from the south edge upward and back. The south band holds the pins, the 32 ingest and commit lanes, each under its own port, and the SRAMs in two rows of 16. Ports 4g to 4g + 3 (g = 0 to 7) are served by one facing pair of SRAMs in each row. A facing pair has one SRAM mirrored so that their pins, all on one edge, face a shared channel, and pairs stand back to back. A row of 16 takes 97.3 um of macro width, so the channel width is (W - 97.3 - margins) / 8. The channel carries the pin escapes, the collar multiplexers and the hold padding only. The weight matrix and the sub-schedulers fill the rest of the core, with column o above output port o and row i at its own height, so that a grant arbiter runs up its column and an accept arbiter along its row. The register block and the BIST controller sit at the west edge beside the AXI pins.
 
-The power grid has M1 and M2 rails, M5 straps over the SRAMs (whose supply pins are M4 stripes), sparse M5 and M6 straps to carry the rails up, and an M8 and M9 mesh. Signals route on M2 to M7. Static IR drop is held to 2.5% per rail with 0.9 mW in each SRAM.
+The power grid has M1 and M2 rails, sparse M5 and M6 straps (10.8 um pitch) to carry the rails up, an M7 mesh at 21.6 um, and M8 and M9 straps at 5.4 um. Signals route on M2 to M7, so M8 and M9 can be dense. Static IR drop is held to 2.5% per rail with 0.9 mW in each SRAM on top of its own clock power.
+
+Each SRAM draws about 4.4 mW (6.3 mA at 0.7 V): its model charges 2.7 pJ for every clock cycle (3.4 mW at 1.25 GHz), and the drop analysis adds the 0.9 mW. Its supply pins are fourteen M4 stripes a rail, so every SRAM has a grid of its own: M5 straps at 1.2 um across the stripes, M6 straps at 2.16 um across those, and one M7 pair up to the M8 straps above it. Fed only through the core's M6 straps, the SRAMs dropped 13.4% (run 05).
