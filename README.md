@@ -35,7 +35,7 @@ Known weaknesses, each listed where it is measured:
 - The request stage of the iteration (claimed mask, request mask and the two steps of the largest-key filter over a matrix column) is 450 ps of logic in 17 to 19 gates plus a route of about twice the distance, and misses by 54 ps after repair (run 05). Its capture registers sit behind a clock gate and are clocked about 35 ps ahead of their sources.
 - The power grid drops 13.4% on VDD at SRAM 8 against the 2.5% limit (run 05 sign-off); it has not been sized for the SRAM rows.
 - 152 pins exceed the 0.32 ns slew limit at SS, on long nets between repair buffers (run 05 sign-off).
-- Gate-level simulation passes every run from three random starts on the synthesized and the final netlist, but fails every run from the all-ones start at the first edge, where the testbench checks the register port before the resets have acted (run 05 sign-off).
+- The RTL's own assertions are not disabled before the core reset has passed its synchronizer, so an RTL simulation from a random or all-ones start fails one of them (in the sub-scheduler) at 2 ns. The netlists hold no assertions, and the RTL runs of sign-off start from zeros.
 - Hold repair after the clock tree could not pad the report inputs beside the SRAMs, where the rows are full; the repair at global route and on the routed layout closed hold, with about 1,400 buffers on the routed layout of run 06.
 - A new run's first iteration does not see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot.
 - Two terms of the starvation scanner are redundant with each other (the commit register's claim in the age test of phase 7 and in the mark), which is why two mutants survive.
