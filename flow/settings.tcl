@@ -71,8 +71,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # global route already counts the rails, the flip-flops' own M2, the via stacks under the M5 straps, the
 # SRAMs and their grid as blockage, and in its 0.57 um gcells any reserve on top takes a whole track where
-# two to four are left, so only M7, which is least used, keeps one
-set routing_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0.10}
+# two to four are left, so no layer keeps one; M7 kept a tenth until the SRAMs' own M7 straps took tracks in
+# the SRAM band, where the repaired netlist then went two tracks over it (run 07)
+set routing_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 # sign-off's extraction read slews about 15% above the flow's on the scan enable leaves (run 05), so repair
 # after routing keeps a fifth of the limit in hand
 set slew_margin 20
