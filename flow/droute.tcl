@@ -27,9 +27,7 @@ report_wire_length -summary
 save_stage route
 
 # timing on extracted parasitics; the kit has one rule set, which serves every scene
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/route.spef
-read_spef $results/route.spef
+extract_routed $results/route.spef
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {fanout} > $results/reports/route_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 10 >> $results/reports/route_$scene.rpt

@@ -84,9 +84,7 @@ drt::check_drc -output_file $results/reports/eco_drc_final.rpt
 save_stage eco
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/eco.spef
-read_spef $results/eco.spef
+extract_routed $results/eco.spef
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {fanout} > $results/reports/eco_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 10 >> $results/reports/eco_$scene.rpt

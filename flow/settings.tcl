@@ -74,8 +74,8 @@ set clock_layers M4-M7
 # two to four are left, so no layer keeps one; M7 kept a tenth until the SRAMs' own M7 straps took tracks in
 # the SRAM band, where the repaired netlist then went two tracks over it (run 07)
 set routing_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
-# sign-off's extraction read slews about 15% above the flow's on the scan enable leaves (run 05), so repair
-# after routing keeps a fifth of the limit in hand
+# the scan enable's leaves were up to 0.2 ns over the slew limit at sign-off (runs 05 and 06), so repair after
+# routing keeps a fifth of the limit in hand
 set slew_margin 20
 
 # detailed route
@@ -83,6 +83,10 @@ set slew_margin 20
 # in every flavor, since a gap takes the implant of the cells beside it
 set filler_masters [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
 set extraction_rules $platform/rcx_patterns.rules
+# Extraction takes each cut's resistance from the technology layers, which the LEF leaves at zero, so they
+# get the platform's values first. Without them the scan enable leaves read 0.34 ns of slew where sign-off
+# read 0.52 ns (run 06).
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # scan
 set chain_count 16
@@ -138,6 +142,15 @@ proc read_constraints {} {
     source $platform/setRC.tcl
     # clock nets run on M5 and above, not at the platform's estimate of 51 ohm/um
     set_wire_rc -clock -layer M5
+}
+
+# parasitics of the routed layout, written and read back
+proc extract_routed {spef} {
+    global extraction_rules via_resistance
+    foreach {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
 }
 
 proc load_stage {stage} {
