@@ -145,9 +145,13 @@ proc read_constraints {} {
 }
 
 # parasitics of the routed layout, written and read back
-proc extract_routed {spef} {
-    global extraction_rules via_resistance
+proc set_via_resistance {} {
+    global via_resistance
     foreach {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}
+proc extract_routed {spef} {
+    global extraction_rules
+    set_via_resistance
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $spef
     read_spef $spef
