@@ -19,5 +19,11 @@ proc write_failing_paths {file} {
 # design repair buffers the nets of ports under case analysis too, the scan enable's among them
 set design_repair_options [list -case_ports]
 
-# repair on a routed layout leaves the standing cells where they are
-set eco_repair_options [list -skip_cell_moves -skip_placing_again]
+# repair on the routed layout in rounds, each routed and extracted again and taken back where it loses;
+# late registers may have their clocks moved and late nets their layers changed
+proc repair_routed_layout {hold_margin design_options route_options} {
+    global extraction_rules
+    repair_routed_timing -rounds 3 -hold_margin $hold_margin -all_gains \
+        -extract_args [list -ext_model_file $extraction_rules] \
+        -design_args $design_options -route_args $route_options
+}
