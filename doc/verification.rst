@@ -27,6 +27,8 @@ run                 contents
 `registers`         every register and response case of the interface, strobes, split and simultaneous writes and reads, stalled responses, own thresholds, and indirect reads during initialization, traffic and idle
 ==================  ==========================================================================================
 
+Sign-off also runs every run on the synthesized and the final netlist, each from four start states of the flip-flops: all ones and three random draws. Outputs of a clock domain are judged only from the edge at which its reset has acted. The core outputs are judged from the cycle in which the model sees the core reset leave its synchronizer, and the register port's responses from the cycle in which the register port's own reset has acted, which from the all-ones start is one `clk` edge later. Before that a flip-flop at one can raise `s_axi_bvalid` or `s_axi_rvalid` with no access in flight, which the testbench flagged in every run from the all-ones start until it waited for that reset.
+
 The faults of the BIST runs are planted in the SRAM model (tb/fakeram_32x46.sv) by the `sram_fault_*` and `sram_disturb_*` plusargs, which the model reads as well.
 
 Commands
