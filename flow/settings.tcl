@@ -56,9 +56,7 @@ set top_mesh_pitch 5.4
 # the register domain's mean insertion stays within clock_balance_limit of the core tree's
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# the tree keeps about 43 ps back for what legalizing and routing add, which took up all of a 30 ps limit and
-# left nothing for the useful skew below (run 07)
-set clock_max_skew 70
+set clock_max_skew 30
 set clock_balance_limit 30
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
