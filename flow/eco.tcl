@@ -11,11 +11,11 @@ read_spef $results/route.spef
 remove_fillers
 set_repair_price
 unset_dont_use HB*_ASAP7_75t_R
-# At the tree's 5 ps margin, repair padded 1,961 endpoints for 50 misses in run 06 and the
-# incremental route overflowed, so the routed layout keeps a smaller margin.
-set eco_hold_margin 2
+# Sign-off read hold 3 ps (func) and 7 ps (shift) worse than the flow at FF on the scan inputs of the
+# register port's read data in run 07, and the flow does not time the shift mode, so hold keeps 10 ps.
+set eco_hold_margin 10
 lassign [split $signal_layers -] bottom_layer top_layer
-repair_routed_layout $eco_hold_margin [list {*}$design_repair_options -slew_margin $slew_margin] \
+repair_routed_layout $eco_hold_margin [list {*}$design_repair_options -slew_margin $eco_slew_margin] \
     [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set_dont_use HB*_ASAP7_75t_R
 

@@ -78,6 +78,9 @@ set routing_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 # the scan enable's leaves were up to 0.2 ns over the slew limit at sign-off (runs 05 and 06), so repair after
 # routing keeps a fifth of the limit in hand
 set slew_margin 20
+# Sign-off's timer read 0.42 ns on a scan enable branch of run 07 where the flow's read 0.26 ns with either
+# extraction, so the last repair keeps 45% of the limit in hand.
+set eco_slew_margin 45
 
 # detailed route
 # the rows are filled after routing, and the decap cells' own M1 would meet the wires, so plain fillers only,
