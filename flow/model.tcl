@@ -11,6 +11,6 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
-extract_routed $results/${design}_$corner.spef
+extract_routed $results/${design}_$corner.spef $corner
 report_checks -path_delay min_max -group_path_count 3 > $results/reports/model_$corner.rpt
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib

@@ -153,12 +153,20 @@ proc set_via_resistance {} {
     global via_resistance
     foreach {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 }
-proc extract_routed {spef} {
+proc extract_routed {spef {spef_corners {}}} {
     global extraction_rules
     set_via_resistance
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $spef
-    read_spef $spef
+    read_routed_spef $spef $spef_corners
+}
+
+# Each corner reads the parasitics by itself. Read once, the fast corner's hold came out 3 ps better than
+# sign-off's on the register port's scan inputs (run 07).
+proc read_routed_spef {spef {spef_corners {}}} {
+    global corners
+    if {$spef_corners eq {}} { set spef_corners [dict keys $corners] }
+    foreach corner $spef_corners { read_spef -corner $corner $spef }
 }
 
 proc load_stage {stage} {
