@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. DRC is the count of the router's own check. Area is the standard-cell and SRAM area of the synthesized netlist.
+Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. From run 07 on, extraction counts the kit's via resistances and the fast corner reads its own parasitics, which makes routed figures worse than before by a few picoseconds. DRC is the count of the router's own check. Area is the standard-cell and SRAM area of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -82,4 +82,26 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - -27,937
      - +1.6
      - none; 2 tracks in the repair
+     - 0
+   * - `07-grid-eco-k1 <07-grid-eco-k1.rst>`_
+     - 7e888c7
+     - 1
+     - routed, repaired, GDS, sign-off
+     - 122,063
+     - 16,845
+     - -69.1
+     - -60,292
+     - +1.4
+     - none
+     - 0
+   * - `09-eco-slew-k1 <09-eco-slew-k1.rst>`_
+     - 0a80446
+     - 1
+     - repair of run 07's routed layout, GDS, sign-off without the function checks
+     - 122,063
+     - 16,845
+     - -68.9
+     - -60,060
+     - +1.0
+     - none
      - 0

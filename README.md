@@ -2,41 +2,41 @@
 
 Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-cycle slot it computes one packet-mode matching of the 32x32 crossbar by iterative longest-queue-first with round-robin tie breaks and a starvation guard, and presents a grant to each input and a select to each output. It is one flat block, `xbs`, in ASAP7 at 1.25 GHz, with 32 single-port SRAMs (`fakeram_32x46`), an AXI4-Lite register port at 625 MHz, March C- BIST of all SRAMs, and full scan. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are given in [doc/interface.rst](doc/interface.rst), the scan chains in [doc/scan.rst](doc/scan.rst) and the testbench in [doc/verification.rst](doc/verification.rst).
 
-![Routed layout](runs/final-06.png)
+![Routed layout](runs/final-09.png)
 
-The design is not signed off. The RTL is frozen at commit b58ceaa, and the full flow runs from it to GDS and the views for integration. The whole sign-off run on run 05's layout passed DRC, LVS, routing, equivalence, crossings, bench and coverage, and failed on setup timing, static IR drop, slew, gate-level runs from an all-ones start, and six register-port bits that were then listed with their reasons; its misses stand in [signoff/pending](signoff/pending) and in [runs/05-routed-k1.rst](runs/05-routed-k1.rst). The request stage of the matching iteration misses the 0.8 ns clock by about 53 ps at the slow corner after routing.
+The design is not signed off. The RTL is frozen at commit b58ceaa, and the full flow runs from it to GDS and the views for integration. The whole sign-off run on run 07's layout passed DRC, LVS, routing, static IR drop, equivalence, crossings, gate-level runs, bench, coverage and mutants, and failed on setup timing, on hold at FF on a few scan inputs of the register port, and on slew. Run 09 repeats only the repair on run 07's routed layout and is the layout of record; sign-off's layout, timing, logic and deck checks on it (`--only`, all but the function checks and the constraint audits) give the same kinds of miss. Every miss stands in [signoff/pending](signoff/pending) and in [runs/07-grid-eco-k1.rst](runs/07-grid-eco-k1.rst) and [runs/09-eco-slew-k1.rst](runs/09-eco-slew-k1.rst). The request stage of the matching iteration misses the 0.8 ns clock by 60 ps at the slow corner after routing.
 
 ## Targets and results
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.8 ns | setup WNS -53.2 ps in `func` and `bist`, 1,128 of 30,199 endpoints, on the request stage; +15.9 ps placed | run 05 sign-off |
-| hold | 8 ps uncertainty | met in every mode and corner | run 05 sign-off |
-| register clock | 1.6 ns, synchronous | `reg_clk` tree 1.7 ps (SS) and 7.0 ps (FF) from the `clk` tree's mean insertion, within the 30 ps of review finding R10 | run 05, `make skew` |
-| modes | func, shift, bist | four constraint sets (capture added), each timed at SS, TT and FF; shift and capture meet | run 05 sign-off |
+| core clock at SS, 0.63 V, 100 C | 0.8 ns | setup WNS -60.1 ps in `func` and `bist`, 1,680 of 30,178 endpoints, on the request stage; best -50.6 ps (run 06); +26.5 ps placed | run 09 sign-off, run 06 and 07 sign-off |
+| hold | 8 ps uncertainty | misses at FF by 2.7 ps in `func` and `bist` (2 endpoints) and 7.1 ps in `shift` and `capture` (13 endpoints), on scan inputs of the register port's read data; met at SS | run 09 sign-off |
+| register clock | 1.6 ns, synchronous | `reg_clk` tree 1.9 ps (SS) and 7.4 ps (FF) from the `clk` tree's mean insertion, within the 30 ps of review finding R10 | runs 07 and 09, `make skew` |
+| modes | func, shift, bist | four constraint sets (capture added), each timed at SS, TT and FF; shift and capture meet setup and miss hold at FF on 13 scan inputs | run 09 sign-off |
 | throughput | one matching per slot | 1.000 matchings per slot, 28.66 pairs per slot (saturated workload) | bench run `workload` |
 | iteration, final accept to ports | 4 and 6 cycles | 4 and 6, asserted in the RTL and checked against the model in every cycle | testbench, all runs |
 | BIST | all 32 SRAMs within 2,000 cycles | 642 cycles, pass and planted-fault runs | runs `bist_pass`, `bist_fail`, `bist_faults` |
 | cells | about 82,000 (estimate) | 122,063 synthesized at one sub-scheduler (178,871 at two) | RTL freeze, runs 01 and 05 |
 | outline | 1.6:1, long side south, 60% start | die 224.532 x 140.940 um (31,646 um2), frozen at RTL freeze; 67% placed | run 05, `make check` |
-| SLVT share | at most 28% of cells | 25.1% placed | run 05, `make check` |
+| SLVT share | at most 28% of cells | 25.0% placed | run 07, `make check` |
 | scan | 16 chains within 10% | 16 chains of 861 or 862 flip-flops, every chain shifted whole in simulation | `make check`, `make scan-check` |
 | port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival after the tree | constraints/, sign-off timing |
 | layers | signals M1 to M7, pins M4 to M7 | no signal wire on M8 or M9, pins on their sides and layers | `make check`, sign-off routing |
-| routing | no overflow, no DRC | global route without overflow; no router marker, every net routed (354 markers in run 05 between SRAM pairs 22 nm apart, fixed in run 06); sign-off's routing check passes on run 05 | run 06, `make route-check`; run 05 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | DRC passes (69 of 345 windows drawn; 44,181 markers in 16 rules that stock blocks break too), LVS passes with the SRAMs as black boxes | run 05 sign-off |
-| static IR drop | at most 2.5% per rail | 13.4% on VDD, 12.8% on VSS, worst at SRAM 8 | run 05 sign-off |
+| routing | no overflow, no DRC | global route without overflow; no router marker, every net routed; sign-off's routing check passes | runs 07 and 09, `make route-check`, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes (markers only in rules that stock blocks break), LVS passes with the SRAMs as black boxes | run 07 and 09 sign-off |
+| static IR drop | at most 2.5% per rail | 1.05% on VDD, 0.87% on VSS, with 0.9 mW added to each SRAM's own 3.5 mW (run 07: 1.05% and 0.86%) | run 09 sign-off, run 07 sign-off |
+| slew | 0.32 ns at every pin | 73 pins over at SS, worst 0.391 ns; none at TT and FF | run 09 sign-off |
 | coverage | 90% of lines and branches | 477 of 477 lines and 191 of 191 branches, two branches excluded with reasons | `signoff run --only coverage`, commit c335103 |
 
-The design is flat, so flat timing across a hierarchy does not apply. The equivalence checker proved run 05's final netlist equal to the RTL with `scan_en` and `test_mode` held at 0 (`make equivalence`, 54 s), but left run 06's final netlist undecided after 940 s. The final netlist is therefore proved through the placed one (`make equivalence-final`): the RTL against the placed netlist, then the placed netlist against the final one, and both proofs must pass. On run 06 they took 61 s and 36 s, and on run 05 48 s and 25 s. A copy of run 06's final netlist with one AND at a register's data pin made an OR failed the second proof with a difference at `grant_data[0]`. A four-state simulation of the final netlist shows no control output unknown after either reset (`make reset-check-netlist`). Mutants: 27 of 30 caught over all modules (2 of them by hanging the run), 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 9d05fc1); the three survivors and why no simulation can see them are given in doc/verification.rst.
+The design is flat, so flat timing across a hierarchy does not apply. The equivalence checker proved run 05's final netlist equal to the RTL with `scan_en` and `test_mode` held at 0 (`make equivalence`, 54 s), but left run 06's final netlist undecided after 940 s. The final netlist is therefore proved through the placed one (`make equivalence-final`): the RTL against the placed netlist, then the placed netlist against the final one, and both proofs must pass. On run 09 they took 63 s and 24 s, on run 07 43 s and 22 s, on run 06 61 s and 36 s, and on run 05 48 s and 25 s. A copy of run 06's final netlist with one AND at a register's data pin made an OR failed the second proof with a difference at `grant_data[0]`. A four-state simulation of the final netlist shows no control output unknown after either reset (`make reset-check-netlist`). Mutants: 27 of 30 caught over all modules (2 of them by hanging the run), 20 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, commit 9d05fc1); the three survivors and why no simulation can see them are given in doc/verification.rst.
 
 Known weaknesses, each listed where it is measured:
 
-- The request stage of the iteration (claimed mask, request mask and the two steps of the largest-key filter over a matrix column) is 450 ps of logic in 17 to 19 gates plus a route of about twice the distance, and misses by 54 ps after repair (run 05). Its capture registers sit behind a clock gate and are clocked about 35 ps ahead of their sources.
-- The power grid drops 13.4% on VDD at SRAM 8 against the 2.5% limit (run 05 sign-off); it has not been sized for the SRAM rows.
-- 152 pins exceed the 0.32 ns slew limit at SS, on long nets between repair buffers (run 05 sign-off).
+- The request stage of the iteration (claimed mask, request mask and the two steps of the largest-key filter over a matrix column) is 410 to 530 ps of logic in 16 to 24 gates plus 130 to 190 ps of wire, and misses by 60 ps after repair (run 09). Its capture registers are clocked 36 to 47 ps ahead of their sources, which sit behind clock gates, and the tree builder spends no useful skew on them (runs 07 and 08).
+- Slew at SS exceeds the 0.32 ns limit on 73 pins, scan enable leaves and repair buffers, worst 0.391 ns (run 09 sign-off). The flow's timer reads these nets about 40% faster than sign-off's, with either extraction.
+- Hold misses at FF by up to 7.1 ps on scan inputs of the register port's read data (run 09 sign-off), in the shift and capture modes, which the flow does not time, and by 2.7 ps in func.
 - The RTL's own assertions are not disabled before the core reset has passed its synchronizer, so an RTL simulation from a random or all-ones start fails one of them (in the sub-scheduler) at 2 ns. The netlists hold no assertions, and the RTL runs of sign-off start from zeros.
-- Hold repair after the clock tree could not pad the report inputs beside the SRAMs, where the rows are full; the repair at global route and on the routed layout closed hold, with about 1,400 buffers on the routed layout of run 06.
 - A new run's first iteration does not see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot.
 - Two terms of the starvation scanner are redundant with each other (the commit register's claim in the age test of phase 7 and in the mark), which is why two mutants survive.
 - At K = 2 the design missed placed timing by 68 ps and is not the build of record (run 01).
