@@ -4,7 +4,7 @@ Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-
 
 ![Routed layout](runs/final-09.png)
 
-The design is not signed off. The RTL is frozen at commit b58ceaa, and the full flow runs from it to GDS and the views for integration. The whole sign-off run on run 07's layout passed DRC, LVS, routing, static IR drop, equivalence, crossings, gate-level runs, bench, coverage and mutants, and failed on setup timing, on hold at FF on a few scan inputs of the register port, and on slew. Run 09 repeats only the repair on run 07's routed layout and is the layout of record; sign-off's layout, timing, logic and deck checks on it (`--only`, all but the function checks and the constraint audits) give the same kinds of miss. Every miss stands in [signoff/pending](signoff/pending) and in [runs/07-grid-eco-k1.rst](runs/07-grid-eco-k1.rst) and [runs/09-eco-slew-k1.rst](runs/09-eco-slew-k1.rst). The request stage of the matching iteration misses the 0.8 ns clock by 60 ps at the slow corner after routing.
+The design is not signed off. The RTL is frozen at commit b58ceaa, and the full flow runs from it to GDS and the views for integration. The whole sign-off run on run 07's layout (`signoff run signoff/xbs.toml --record`, 2 h 46 min at 7 jobs) passed DRC, LVS, routing, static IR drop, equivalence, crossings, gate-level runs, bench, coverage, mutants and the constraint audits, and ended `SIGNOFF FAIL` on setup timing, on hold at FF on a few scan inputs of the register port, on the clock skew of one port register that is clocked early on purpose, on slew, and on the pending row of the IR drop that it had just met. Run 09 repeats only the repair on run 07's routed layout and is the layout of record; sign-off's layout, timing, logic and deck checks on it (`--only`, all but the function checks and the constraint audits) give the same kinds of miss. Every miss stands in [signoff/pending](signoff/pending) and in [runs/07-grid-eco-k1.rst](runs/07-grid-eco-k1.rst) and [runs/09-eco-slew-k1.rst](runs/09-eco-slew-k1.rst). The request stage of the matching iteration misses the 0.8 ns clock by 60 ps at the slow corner after routing.
 
 ## Targets and results
 
@@ -21,10 +21,10 @@ The design is not signed off. The RTL is frozen at commit b58ceaa, and the full 
 | outline | 1.6:1, long side south, 60% start | die 224.532 x 140.940 um (31,646 um2), frozen at RTL freeze; 67% placed | run 05, `make check` |
 | SLVT share | at most 28% of cells | 25.0% placed | run 07, `make check` |
 | scan | 16 chains within 10% | 16 chains of 861 or 862 flip-flops, every chain shifted whole in simulation | `make check`, `make scan-check` |
-| port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival after the tree | constraints/, sign-off timing |
+| port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival after the tree; one port register, `port_core_reset`, clocked 64 ps ahead of the port registers' mean at SS against 40 ps | constraints/, run 07 sign-off |
 | layers | signals M1 to M7, pins M4 to M7 | no signal wire on M8 or M9, pins on their sides and layers | `make check`, sign-off routing |
 | routing | no overflow, no DRC | global route without overflow; no router marker, every net routed; sign-off's routing check passes | runs 07 and 09, `make route-check`, sign-off |
-| DRC and LVS | no class of error beyond a stock block's | DRC passes (markers only in rules that stock blocks break), LVS passes with the SRAMs as black boxes | run 07 and 09 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes on the 69 of 345 windows that the deck drew, LVS passes with the SRAMs as black boxes | run 07 sign-off (LVS also run 09) |
 | static IR drop | at most 2.5% per rail | 1.05% on VDD, 0.87% on VSS, with 0.9 mW added to each SRAM's own 3.5 mW (run 07: 1.05% and 0.86%) | run 09 sign-off, run 07 sign-off |
 | slew | 0.32 ns at every pin | 73 pins over at SS, worst 0.391 ns; none at TT and FF | run 09 sign-off |
 | coverage | 90% of lines and branches | 477 of 477 lines and 191 of 191 branches, two branches excluded with reasons | `signoff run --only coverage`, commit c335103 |
@@ -35,6 +35,7 @@ Known weaknesses, each listed where it is measured:
 
 - The request stage of the iteration (claimed mask, request mask and the two steps of the largest-key filter over a matrix column) is 410 to 530 ps of logic in 16 to 24 gates plus 130 to 190 ps of wire, and misses by 60 ps after repair (run 09). Its capture registers are clocked 36 to 47 ps ahead of their sources, which sit behind clock gates, and the tree builder spends no useful skew on them (runs 07 and 08).
 - Slew at SS exceeds the 0.32 ns limit on 73 pins, scan enable leaves and repair buffers, worst 0.391 ns (run 09 sign-off). The flow's timer reads these nets about 40% faster than sign-off's, with either extraction.
+- `port_core_reset` is clocked two buffers up the tree, because its path to the register port's readies has only about 130 ps, and sign-off's port skew check fails it by 24 ps at SS (run 07).
 - Hold misses at FF by up to 7.1 ps on scan inputs of the register port's read data (run 09 sign-off), in the shift and capture modes, which the flow does not time, and by 2.7 ps in func.
 - The RTL's own assertions are not disabled before the core reset has passed its synchronizer, so an RTL simulation from a random or all-ones start fails one of them (in the sub-scheduler) at 2 ns. The netlists hold no assertions, and the RTL runs of sign-off start from zeros.
 - A new run's first iteration does not see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot.
