@@ -38,3 +38,26 @@ case, the skew check (`reg_clk` 1.9 ps from the `clk` tree's mean at SS, 7.4 ps 
 cases, the scan shift of all 16 chains and its two cases, the reset check on the final netlist,
 the slack gate against signoff/pending, and the final netlist's equivalence with the RTL through
 the placed netlist (63 s and 24 s) with its failing case (exit 1 in 50 s).
+
+Sign-off ran on this layout without the function checks (bench, coverage, mutants) and the
+constraint audits (sdc, constrained, exceptions), which run 07's whole run passed on the same RTL,
+bench and constraints (`signoff run signoff/xbs.toml --only ... -j 4 --out build/signoff_09`)::
+
+    PASS  equiv        6 of 6 items passed, 1642 s
+    PASS  rtl          7 of 7 items passed, 2308 s
+    PASS  lvs          7 of 7 items passed, 1081 s
+    PASS  routing      5 of 5 items passed, 4963 s
+    PASS  gatesim      24 of 24 items passed, 5057 s
+    FAIL  ir           2 of 3 items passed, 3721 s
+            fail pending/drop/*: nothing fails under the pending row xbs:ir:drop/*: remove the row
+    OPEN  electrical   21 of 25 items passed, 3812 s
+            fail slew/func/SS: 73 pins over; worst load_slew348263/A 0.3907 ns (at most 0.32)
+    FAIL  slack        66 of 72 items passed, 3821 s
+            fail hold/func/FF: -0.002709 ns (at least 0), ...output_residual[153]... to u_axi.s_axi_rdata[6]$_DFFE_PP_/SI; 2 of 30176 endpoints miss
+            fail hold/shift/FF: -0.007111 ns (at least 0), ...; 13 of 30176 endpoints miss
+            fail setup/func/SS: -0.060071 ns (at least 0), ...matched[9]... to ...g_request[20].candidate_q[30]$_DFF_P_/D; 1680 of 30178 endpoints miss
+
+The drop was 1.05% on VDD and 0.87% on VSS; the IR row has since left the pending list. The slew
+repair with 45% in hand took the misses only from 75 to 73 pins and from 0.42 ns to 0.39 ns, and
+its own buffers now carry the worst of them.
+
