@@ -48,6 +48,8 @@ bench and constraints (`signoff run signoff/xbs.toml --only ... -j 4 --out build
     PASS  lvs          7 of 7 items passed, 1081 s
     PASS  routing      5 of 5 items passed, 4963 s
     PASS  gatesim      24 of 24 items passed, 5057 s
+    PASS  drc          3 of 3 items passed, 5465 s
+            note: the deck ran on 69 of the die's 345 windows; --seed draws others
     FAIL  ir           2 of 3 items passed, 3721 s
             fail pending/drop/*: nothing fails under the pending row xbs:ir:drop/*: remove the row
     OPEN  electrical   21 of 25 items passed, 3812 s
@@ -57,7 +59,9 @@ bench and constraints (`signoff run signoff/xbs.toml --only ... -j 4 --out build
             fail hold/shift/FF: -0.007111 ns (at least 0), ...; 13 of 30176 endpoints miss
             fail setup/func/SS: -0.060071 ns (at least 0), ...matched[9]... to ...g_request[20].candidate_q[30]$_DFF_P_/D; 1680 of 30178 endpoints miss
 
-The drop was 1.05% on VDD and 0.87% on VSS; the IR row has since left the pending list. The slew
+The clocks check, which waits for the constraint audits of the timer, had not ended after 100
+minutes and was stopped with the run, so port skew on run 09 is unchecked; run 07's whole run
+failed it on `port_core_reset` alone. The drop was 1.05% on VDD and 0.87% on VSS; the IR row has since left the pending list. The slew
 repair with 45% in hand took the misses only from 75 to 73 pins and from 0.42 ns to 0.39 ns, and
 its own buffers now carry the worst of them.
 

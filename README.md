@@ -24,7 +24,7 @@ The design is not signed off. The RTL is frozen at commit b58ceaa, and the full 
 | port budgets | 360, 320, 440, 640 ps | constrained from the mean clock arrival after the tree; one port register, `port_core_reset`, clocked 64 ps ahead of the port registers' mean at SS against 40 ps | constraints/, run 07 sign-off |
 | layers | signals M1 to M7, pins M4 to M7 | no signal wire on M8 or M9, pins on their sides and layers | `make check`, sign-off routing |
 | routing | no overflow, no DRC | global route without overflow; no router marker, every net routed; sign-off's routing check passes | runs 07 and 09, `make route-check`, sign-off |
-| DRC and LVS | no class of error beyond a stock block's | DRC passes on the 69 of 345 windows that the deck drew, LVS passes with the SRAMs as black boxes | run 07 sign-off (LVS also run 09) |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes on the 69 of 345 windows that the deck drew, LVS passes with the SRAMs as black boxes | run 07 and run 09 sign-off |
 | static IR drop | at most 2.5% per rail | 1.05% on VDD, 0.87% on VSS, with 0.9 mW added to each SRAM's own 3.5 mW (run 07: 1.05% and 0.86%) | run 09 sign-off, run 07 sign-off |
 | slew | 0.32 ns at every pin | 73 pins over at SS, worst 0.391 ns; none at TT and FF | run 09 sign-off |
 | coverage | 90% of lines and branches | 477 of 477 lines and 191 of 191 branches, two branches excluded with reasons | `signoff run --only coverage`, commit c335103 |
