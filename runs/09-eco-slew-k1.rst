@@ -59,8 +59,8 @@ bench and constraints (`signoff run signoff/xbs.toml --only ... -j 4 --out build
             fail hold/shift/FF: -0.007111 ns (at least 0), ...; 13 of 30176 endpoints miss
             fail setup/func/SS: -0.060071 ns (at least 0), ...matched[9]... to ...g_request[20].candidate_q[30]$_DFF_P_/D; 1680 of 30178 endpoints miss
 
-The clocks check, which waits for the constraint audits of the timer, had not ended after 100
-minutes and was stopped with the run, so port skew on run 09 is unchecked; run 07's whole run
+The clocks check, which waits for the constraint audits of the timer, had not ended when the run
+was stopped after 100 minutes, so port skew on run 09 is unchecked; run 07's whole run
 failed it on `port_core_reset` alone. The drop was 1.05% on VDD and 0.87% on VSS; the IR row has since left the pending list. The slew
 repair with 45% in hand took the misses only from 75 to 73 pins and from 0.42 ns to 0.39 ns, and
 its own buffers now carry the worst of them.
