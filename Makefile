@@ -203,9 +203,11 @@ ci:
 # the whole sign-off: the flow to GDS and the views, the command, and the project's own checks;
 # every part runs, and any failure fails the target
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with the run's figures
+SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) route-check check skew scan-check reset-check reset-check-netlist RESET_CHECK_NETLIST=$(RESULTS)/final.v equivalence-final \
 		|| status=1; \
 	exit $$status
