@@ -33,7 +33,8 @@ $(eval $(call stamp_rule,cts,$(RESULTS)/place.stamp flow/cts.tcl flow/settings.t
 $(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,route,$(RESULTS)/groute.stamp flow/droute.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,eco,$(RESULTS)/route.stamp flow/eco.tcl flow/settings.tcl tools/layout_hooks.tcl))
-$(eval $(call stamp_rule,final,$(RESULTS)/eco.stamp flow/finish.tcl flow/model.tcl flow/gds.py flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,eco2,$(RESULTS)/eco.stamp flow/extract_open.tcl flow/eco2.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,final,$(RESULTS)/eco2.stamp flow/finish.tcl flow/model.tcl flow/gds.py flow/settings.tcl tools/layout_hooks.tcl))
 
 # synthesis
 synth: $(RESULTS)/synth.v
@@ -82,8 +83,16 @@ eco: $(RESULTS)/eco.odb
 $(RESULTS)/eco.odb: $(RESULTS)/eco.stamp | $(RESULTS)/route.odb
 	@$(call timed,eco,$(call layout,eco,$(RESULTS)/eco.log),$(RESULTS)/eco.log)
 
+# the second repair, on OpenROAD's extractor's parasitics of the first's layout
+extract_open = EXTRACT_STAGE=$(1) openroad -threads $(THREADS) -no_splash -exit flow/extract_open.tcl > $(2) 2>&1
+eco2: $(RESULTS)/eco2.odb
+$(RESULTS)/eco_open.spef: $(RESULTS)/eco2.stamp | $(RESULTS)/eco.odb
+	@$(call timed,extract eco,$(call extract_open,eco,$(RESULTS)/extract_eco.log),$(RESULTS)/extract_eco.log)
+$(RESULTS)/eco2.odb: $(RESULTS)/eco2.stamp | $(RESULTS)/eco_open.spef
+	@$(call timed,eco2,$(call layout,eco2,$(RESULTS)/eco2.log),$(RESULTS)/eco2.log)
+
 views: $(RESULTS)/final.odb $(RESULTS)/final.gds $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib
-$(RESULTS)/final.odb: $(RESULTS)/final.stamp | $(RESULTS)/eco.odb
+$(RESULTS)/final.odb: $(RESULTS)/final.stamp | $(RESULTS)/eco2.odb
 	@$(call timed,finish,$(call layout,finish,$(RESULTS)/finish.log),$(RESULTS)/finish.log)
 $(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/final.stamp | $(RESULTS)/final.odb
 	@$(call timed,model $*,MODEL_CORNER=$* $(call layout,model,$(RESULTS)/model_$*.log),$(RESULTS)/model_$*.log)
@@ -146,7 +155,7 @@ equivalence: $(EQUIVALENCE_NETLIST)
 
 # every signal net routed and the router's markers on the final layout; each case in tests/cases/route must fail it
 ROUTE_DEF ?= $(RESULTS)/final.def
-route_check_run = LAYOUT_DEF=$(ROUTE_DEF) ROUTE_DRC=$(RESULTS)/reports/eco_drc_final.rpt LAYOUT_CASE=$(1) \
+route_check_run = LAYOUT_DEF=$(ROUTE_DEF) ROUTE_DRC=$(RESULTS)/reports/eco2_drc_final.rpt LAYOUT_CASE=$(1) \
 	openroad -no_splash -exit tests/route_check.tcl
 route-check: $(RESULTS)/final.odb
 	@$(call route_check_run,) > $(RESULTS)/route_check.log 2>&1 || { grep "FAIL\|Error" $(RESULTS)/route_check.log; exit 1; }
@@ -189,7 +198,7 @@ equivalence-link: $(EQUIVALENCE_PLACED) $(EQUIVALENCE_FINAL)
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) $(RESULTS)/final.odb
-	python3 tests/slack_gate.py $(RESULTS)/reports/eco_summary.txt signoff/pending
+	python3 tests/slack_gate.py $(RESULTS)/reports/eco2_summary.txt signoff/pending
 	! python3 tests/slack_gate.py tests/cases/negative_setup_summary.txt tests/cases/pending_without_setup > /dev/null
 	$(MAKE) route-check route-check-cases
 	$(MAKE) check check-cases
@@ -216,7 +225,7 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute route eco views skew skew-cases early check check-cases picture equivalence route-check route-check-cases equivalence-final equivalence-final-cases equivalence-link ci signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco eco2 views skew skew-cases early check check-cases picture equivalence route-check route-check-cases equivalence-final equivalence-final-cases equivalence-link ci signoff clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk

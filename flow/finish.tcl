@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco2
 
 # final layout
 save_stage final
