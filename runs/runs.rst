@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. From run 07 on, extraction counts the kit's via resistances and the fast corner reads its own parasitics, which makes routed figures worse than before by a few picoseconds. DRC is the count of the router's own check. runs/signoff.csv holds the figures that the sign-off command wrote with `--record` for the latest whole sign-off run, now run 10's, against which a later whole run compares its own. Area is the standard-cell and SRAM area of the synthesized netlist.
+Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. From run 07 on, extraction counts the kit's via resistances and the fast corner reads its own parasitics, which makes routed figures worse than before by a few picoseconds. DRC is the count of the router's own check. runs/signoff.csv holds the figures that the sign-off command wrote with `--record` for the latest whole sign-off run, now run 11's, against which a later whole run compares its own. Area is the standard-cell and SRAM area of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -114,5 +114,16 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - -68.9
      - -60,060
      - +1.0
+     - none
+     - 0
+   * - `11-eco2-k1 <11-eco2-k1.rst>`_
+     - 3d87666
+     - 1
+     - second repair of run 10's layout, GDS, whole sign-off and own checks
+     - 122,063
+     - 16,845
+     - -68.8
+     - -60,361
+     - +1.2
      - none
      - 0
