@@ -71,3 +71,8 @@ output_ns = [0.0, 0.64]
 [[goal]]
 figure = "bench_matchings_per_slot"
 min = 1.0
+
+# outline fixed at RTL freeze: 60% starting utilization at 1.6:1, die 224.532 x 140.940 um
+[[goal]]
+figure = "die_area_um2"
+max = 31646
