@@ -1,6 +1,6 @@
 # how each stage's tool is called; the flow's scripts stay tool-neutral
 
-THREADS ?= 6
+THREADS ?= 8
 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
