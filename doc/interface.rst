@@ -10,7 +10,7 @@ Ports
 port                width  dir  clock       meaning
 ==================  =====  ===  ==========  =============================================================
 clk                 1      in               core clock, 1.25 GHz
-rst_n               1      in   async       core reset, active low
+rst_n               1      in   async       core reset, active low, held low for at least four clk cycles
 reg_clk             1      in               register port clock, 625 MHz, rising edges on every other rising edge of clk
 reg_rst_n           1      in   async       register port reset, active low
 report_data         512    in   clk         report lanes, lane p in bits 16p+15..16p
@@ -140,7 +140,7 @@ Transfers
 - The front end accepts one transfer at a time. While idle it holds awready, wready and arready high, and each channel's handshake can complete independently. A write is executed once both its address and its data have been taken.
 - When a read and a write are taken in the same `reg_clk` cycle, the write is executed first and the read returns the value after the write. A read and a write on one address otherwise take effect in the order of their handshakes.
 - A write takes effect at the second `clk` edge after the `reg_clk` edge at which the front end has both its address and its data. The response follows at least four `clk` cycles after that edge. The next transfer is taken once the response has been accepted and the core has dropped its acknowledge.
-- awready, wready and arready are low in every `clk` cycle in which the core is in reset, and while the register port is in reset or waiting after it. A transfer taken at the edge at which the core enters its reset is answered with SLVERR after it.
+- awready, wready and arready are registered on `reg_clk`. They are low while the register port is in reset or waiting after it, and in every `reg_clk` cycle that contains a `clk` cycle in which the core is in reset. Around a core reset whose first cycle begins at `clk` edge E1 and whose last cycle ends at `clk` edge E2, the readies are low from the `reg_clk` edge at E1, or from the `reg_clk` edge one `clk` cycle before E1 when E1 falls between two `reg_clk` edges, up to the first `reg_clk` edge at or after E2. No transfer is therefore taken while the core is in reset. A transfer whose acknowledge the front end sampled before the core reset cleared it ends with the core's own response (a read returns its data with OKAY, and a write is answered OKAY although the reset then undoes it). Any other transfer raised before the reset, such as one taken at the `reg_clk` edge at E1 or one `clk` cycle before it, is answered with SLVERR after the reset without being executed.
 
 Resets
 ~~~~~~

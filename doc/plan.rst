@@ -139,6 +139,8 @@ A VOQ is claimed while any run's matching holds it, or while the commit register
 
 Inputs and outputs that another run has matched but not yet committed are not masked. A pair that collides with such a commit is dropped at the re-check.
 
+The other runs' claims reach a run's requests from registers loaded with the next state of their matchings. The run's own matching is decoded in place, because at its first C0 it still holds the previous run's final matching, whose VOQs must stay masked until the commit register takes them. From the second C0 on, the run's own claims lie on inputs that it has matched, which are masked anyway. At K = 1 there are no other runs, so only the decode remains.
+
 Commit
 ------
 
@@ -164,7 +166,7 @@ One matching of up to 32 pairs is committed every slot at any K. A single backlo
 Starvation guard
 ----------------
 
-Scanner i reads word 7m + x of SRAM i at the scan positions above. In the next cycle it compares the age (the current slot number minus the stamp, modulo 2^16) with STARVE_LIMIT and registers the result, and in the cycle after that it marks entry (i, o) starved. The mark is made when the age exceeds STARVE_LIMIT and, in both of these cycles, the entry is armed and the VOQ is not claimed. The test is split over two cycles because the SRAM's read data arrives too late in its cycle for the matrix update. Marks therefore fall in phases 3, 5, 6, 7, 8, 0 and 1, never together with an ingest write, and a mark in phase 8 never meets a commit's clear, because the commit register claims its VOQ. A mark stays until the VOQ is disarmed. A starved VOQ takes the top key, ties with every other starved VOQ, and is served within a few rounds of round-robin, long before the 16-bit age could wrap.
+Scanner i reads word 7m + x of SRAM i at the scan positions above. In the next cycle it compares the age (the current slot number minus the stamp, modulo 2^16) with STARVE_LIMIT and registers the result, and in the cycle after that it marks entry (i, o) starved. The mark is made when the age exceeds STARVE_LIMIT and, in both of these cycles, the entry is armed and the VOQ is not claimed. The test is split over two cycles because the SRAM's read data arrives too late in its cycle for the matrix update. The bound of the age test is registered from the next slot number and the next STARVE_LIMIT, so the compare uses the values of its own cycle and starts from flip-flops. Marks therefore fall in phases 3, 5, 6, 7, 8, 0 and 1, never together with an ingest write, and a mark in phase 8 never meets a commit's clear, because the commit register claims its VOQ. A mark stays until the VOQ is disarmed. A starved VOQ takes the top key, ties with every other starved VOQ, and is served within a few rounds of round-robin, long before the 16-bit age could wrap.
 
 `sched_ready` and initialization
 --------------------------------
@@ -197,9 +199,11 @@ Timing of an access:
 Resets
 ------
 
-Each domain has its own reset (`rst_n` for the core, `reg_rst_n` for the register port), asynchronous at the pin and active low. Each passes a two-stage synchronizer clocked in its own domain and is then used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The synchronizer's output is registered once more before it is distributed. The core is in reset in every cycle in which that register is set, and every core register takes its reset value at the edge that ends such a cycle. The first cycle after it clears is cycle 0, phase 0 of slot 0. `slot_start` is the registered phase-0 flag gated by the synchronized reset, so it is high in cycle 0 and low throughout the reset. An assertion of `rst_n` therefore acts at the fourth `clk` edge after it, when `sched_ready` and the lanes are cleared, and the core leaves reset three edges after `rst_n` is released.
+Each domain has its own reset (`rst_n` for the core, `reg_rst_n` for the register port), asynchronous at the pin and active low. Each passes a two-stage synchronizer clocked in its own domain and is then used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In the register domain the synchronizer's output is the reset. In the core domain it passes two more registers, the look-ahead register and the reset register, and the reset register is distributed. The core is in reset in every cycle in which the reset register is set, and every core register takes its reset value at the edge that ends such a cycle. The first cycle after it clears is cycle 0, phase 0 of slot 0. `slot_start` is the registered phase-0 flag gated by the reset register, so it is high in cycle 0 and low throughout the reset. An assertion of `rst_n` therefore acts at the fifth `clk` edge after it, when `sched_ready` and the lanes are cleared, and the core leaves reset four edges after `rst_n` is released.
 
-- A core reset alone returns every configuration register and counter to its default, clears all scheduling state, runs the zero fill and holds `sched_ready` low. The front end holds its AXI ready outputs low while the core is in reset. A request that was already raised when the core reset came is answered with SLVERR once the core is out of reset, without being executed: after its reset the core waits one cycle and treats a request that it then sees high as stale.
+Before each `clk` edge the look-ahead register holds the core's reset for the cycle that the edge begins, and the synchronizer's output holds it for the cycle after. At each `reg_clk` edge the front end reads both, which cover the two `clk` cycles of the `reg_clk` cycle that begins, and clears its ready registers if either is set. The readies are therefore low in every `reg_clk` cycle that contains a `clk` cycle in which the core is in reset, and they are registers of the register domain, with no logic of the core domain behind them.
+
+- A core reset alone returns every configuration register and counter to its default, clears all scheduling state, runs the zero fill and holds `sched_ready` low. The front end holds its AXI ready outputs low in every `reg_clk` cycle that overlaps the core's reset. A request that the core has not acknowledged when its reset acts is answered with SLVERR once the core is out of reset, without being executed: after its reset the core waits one cycle and treats a request that it then sees high as stale. The core's response registers (read data and error flag) have no reset, so a request whose acknowledge the front end sampled before the reset cleared it ends with the core's own response. `rst_n` must stay low for at least four `clk` cycles.
 - A register-domain reset alone leaves the configuration as it was. The front end drops its request and, after its reset, waits to see the acknowledge low before it accepts a transfer.
 
 Either reset therefore creates no event and loses no response, and no port accepts a transfer while the logic behind it is in reset.

@@ -40,7 +40,7 @@ module xbs #(
 
   logic                  core_reset_sync;
   logic                  core_reset;
-  logic                  port_core_reset;
+  logic                  core_reset_ahead;
   logic                  reg_domain_clk;
   logic                  reg_reset;
 
@@ -56,6 +56,7 @@ module xbs #(
   logic                  cfg_enable;
   logic [59:0]           cfg_thresholds;
   logic [15:0]           cfg_starve_limit;
+  logic [15:0]           next_starve_limit;
   logic                  init_busy;
   logic                  drained;
   logic [5:0]            event_committed;
@@ -97,11 +98,11 @@ module xbs #(
     .reset   (core_reset_sync)
   );
 
-  // two equal copies: one fans out to the core, the other stays beside the register port,
-  // whose readies it gates in the same cycle with little time left before the reg_clk edge
+  // The synchronized reset passes one more register before the core, so that at every reg_clk edge the
+  // register port knows the core's reset in both clk cycles of the reg_clk cycle that follows.
   always_ff @(posedge clk) begin
-    core_reset <= core_reset_sync;
-    port_core_reset <= core_reset_sync;
+    core_reset_ahead <= core_reset_sync;
+    core_reset <= core_reset_ahead;
   end
 
   xbs_clock_mux u_reg_clock_mux (
@@ -121,7 +122,8 @@ module xbs #(
   xbs_axi_front u_axi (
     .clk             (reg_domain_clk),
     .reset           (reg_reset),
-    .core_reset      (port_core_reset),
+    .core_reset_first  (core_reset_ahead),
+    .core_reset_second (core_reset_sync),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -166,6 +168,7 @@ module xbs #(
     .cfg_enable            (cfg_enable),
     .cfg_thresholds        (cfg_thresholds),
     .cfg_starve_limit      (cfg_starve_limit),
+    .next_starve_limit     (next_starve_limit),
     .sched_ready           (sched_ready),
     .drained               (drained),
     .init_busy             (init_busy),
@@ -204,7 +207,7 @@ module xbs #(
     .sram_rdata            (sram_rdata),
     .cfg_enable            (cfg_enable),
     .cfg_thresholds        (cfg_thresholds),
-    .cfg_starve_limit      (cfg_starve_limit),
+    .next_starve_limit     (next_starve_limit),
     .bist_busy             (bist_busy),
     .init_busy             (init_busy),
     .drained               (drained),
@@ -262,5 +265,18 @@ module xbs #(
       .fail            (bist_fail[p])
     );
   end
+
+`ifndef SYNTHESIS
+  // assertions wait for the first core reset, because the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) reset_seen <= 1'b1;
+  end
+
+  // no transfer is taken while the core is in reset
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    core_reset |-> !s_axi_awready && !s_axi_wready && !s_axi_arready);
+`endif
 
 endmodule

@@ -1,7 +1,8 @@
 module xbs_axi_front (
   input  logic        clk,
   input  logic        reset,
-  input  logic        core_reset,
+  input  logic        core_reset_first,
+  input  logic        core_reset_second,
 
   // axi4-lite slave
   // address bits 1:0 select a byte within the word, which the register map ignores
@@ -91,6 +92,11 @@ module xbs_axi_front (
   assign waiting_next = complete || (waiting && !transfer_end);
   assign busy_next = request_next || waiting_next;
 
+  // the core in reset in either clk cycle of the next reg_clk cycle
+  logic core_reset_soon;
+
+  assign core_reset_soon = core_reset_first || core_reset_second;
+
   // transfer state
   // waiting comes out of reset set, so that no transfer is taken before the acknowledge is seen low
   always_ff @(posedge clk) begin
@@ -109,18 +115,16 @@ module xbs_axi_front (
       data_held <= data_held_next;
       read_pending <= read_pending_next;
       waiting <= waiting_next;
-      address_ready <= !core_reset && !busy_next && !address_held_next;
-      data_ready <= !core_reset && !busy_next && !data_held_next;
-      read_ready <= !core_reset && !busy_next && !address_held_next && !data_held_next;
+      address_ready <= !core_reset_soon && !busy_next && !address_held_next;
+      data_ready <= !core_reset_soon && !busy_next && !data_held_next;
+      read_ready <= !core_reset_soon && !busy_next && !address_held_next && !data_held_next;
     end
   end
 
-  // readies drop in the first cycle of either reset, so that no handshake is lost to the own reset
-  // and none is taken while the core is in reset; the core's reset changes on clk edges that a
-  // registered ready would see only at the next reg_clk edge
-  assign s_axi_awready = address_ready && !reset && !core_reset;
-  assign s_axi_wready = data_ready && !reset && !core_reset;
-  assign s_axi_arready = read_ready && !reset && !core_reset;
+  // readies drop in the first cycle of the own reset, so that no handshake is lost to it
+  assign s_axi_awready = address_ready && !reset;
+  assign s_axi_wready = data_ready && !reset;
+  assign s_axi_arready = read_ready && !reset;
 
   always_ff @(posedge clk) begin
     acknowledge_sample <= acknowledge;

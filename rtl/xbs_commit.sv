@@ -190,18 +190,27 @@ module xbs_commit (
   assign committed = kept & {32{phase[9]}};
   assign dropped = commit_valid & ~kept & {32{phase[9]}};
 
+`ifndef SYNTHESIS
+  // assertions wait for the first core reset, because the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) reset_seen <= 1'b1;
+  end
+
   // legality and the six cycles from the final accept to the ports
   for (genvar o = 0; o < 32; o++) begin : g_legal
-    assert property (@(posedge clk) disable iff (core_reset) phase[8] |-> $onehot0(taken_by[o]));
+    assert property (@(posedge clk) disable iff (core_reset || !reset_seen) phase[8] |-> $onehot0(taken_by[o]));
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_latency
-    assert property (@(posedge clk) disable iff (core_reset)
+    assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
       phase[0] && $past(phase[8] && kept[i], 4) &&
       !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3) &&
       !$past(core_reset, 4) && !$past(core_reset, 5) && !$past(core_reset, 6) |->
         $past(final_matched[i], 6) && grant_data[8 * i + 7] && grant_data[8 * i + 6] &&
         grant_data[8 * i +: 5] == $past(final_output[i], 6));
   end
+`endif
 
 endmodule

@@ -19,6 +19,7 @@ module xbs_csr #(
   output logic        cfg_enable,
   output logic [59:0] cfg_thresholds,
   output logic [15:0] cfg_starve_limit,
+  output logic [15:0] next_starve_limit,
   input  logic        sched_ready,
   input  logic        drained,
   input  logic        init_busy,
@@ -160,18 +161,25 @@ module xbs_csr #(
     logic       byte_clk;
     logic [7:0] value;
 
+    logic       byte_enable;
+    logic [7:0] byte_value;
+
+    assign byte_enable = reset || (byte_write[b] && request_address == STARVE_LIMIT[11:2]);
+    assign byte_value = reset ? STARVE_LIMIT_RESET[8*b +: 8] : request_data[8*b +: 8];
+
     xbs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset || (byte_write[b] && request_address == STARVE_LIMIT[11:2])),
+      .enable      (byte_enable),
       .test_enable (scan_en),
       .gated_clk   (byte_clk)
     );
 
     always_ff @(posedge byte_clk) begin
-      value <= reset ? STARVE_LIMIT_RESET[8*b +: 8] : request_data[8*b +: 8];
+      value <= byte_value;
     end
 
     assign cfg_starve_limit[8*b +: 8] = value;
+    assign next_starve_limit[8*b +: 8] = byte_enable ? byte_value : value;
   end
 
   // T15 fills the low half of the last byte, whose high half reads 0

@@ -25,7 +25,8 @@ module xbs_lane (
   input  logic        commit_kept,
   input  logic [31:0] armed,
   input  logic [31:0] starved,
-  input  logic [31:0] claimed,
+  input  logic        scan_claimed,
+  input  logic        mark_claimed,
   output logic        ingest_write,
   output logic [4:0]  ingest_output,
   output logic [3:0]  ingest_weight,
@@ -204,11 +205,11 @@ module xbs_lane (
   assign mark_claim = (phase[7] | phase[8]) & commit_valid & mark_column[commit_output];
 
   always_ff @(posedge clk) begin
-    mark_ready <= ~clear & scan_check & stale & |(armed & scan_column) & ~|(claimed & scan_column) & ~check_claim;
+    mark_ready <= ~clear & scan_check & stale & |(armed & scan_column) & ~scan_claimed & ~check_claim;
   end
 
   // an entry disarmed or claimed at the edge in between is not marked
-  assign mark = mark_ready & |(armed & mark_column) & ~|(claimed & mark_column) & ~mark_claim;
+  assign mark = mark_ready & |(armed & mark_column) & ~mark_claimed & ~mark_claim;
 
   always_ff @(posedge clk) begin
     mark_set <= mark & ~|(starved & mark_column);

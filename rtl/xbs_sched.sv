@@ -16,7 +16,7 @@ module xbs_sched #(
   input  logic [1471:0] sram_rdata,
   input  logic          cfg_enable,
   input  logic [59:0]   cfg_thresholds,
-  input  logic [15:0]   cfg_starve_limit,
+  input  logic [15:0]   next_starve_limit,
   input  logic          bist_busy,
   output logic          init_busy,
   output logic          drained,
@@ -136,8 +136,17 @@ module xbs_sched #(
     indirect_address <= indirect_output;
   end
 
-  assert property (@(posedge clk) disable iff (core_reset)
+`ifndef SYNTHESIS
+  // assertions wait for the first core reset, because the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
     indirect_request |-> $stable({indirect_input, indirect_output}));
+`endif
 
   logic [31:0] scan_column;
   logic [31:0] mark_column;
@@ -172,9 +181,18 @@ module xbs_sched #(
   logic        stale_wraps;
   logic        starve_off;
 
-  assign stale_bound = slot - cfg_starve_limit - 16'd1;
-  assign stale_wraps = stale_bound <= slot;
-  assign starve_off = &cfg_starve_limit;
+  // registered from the next slot and limit, so that the age test starts from flip-flops
+  logic [15:0] slot_ahead;
+  logic [15:0] next_stale_bound;
+
+  assign slot_ahead = core_reset ? 16'd0 : phase[11] ? next_slot : slot;
+  assign next_stale_bound = slot_ahead - next_starve_limit - 16'd1;
+
+  always_ff @(posedge clk) begin
+    stale_bound <= next_stale_bound;
+    stale_wraps <= next_stale_bound <= slot_ahead;
+    starve_off <= &next_starve_limit;
+  end
 
   // weight matrix
   logic                   matrix_clear;
@@ -217,17 +235,41 @@ module xbs_sched #(
   logic [K-1:0][31:0][31:0] accept;
   logic [K-1:0][31:0]      accept_lost;
   logic [K-1:0][1:0]       run_slot;
-  logic [31:0][31:0]       claimed;
+  logic [K-1:0][31:0][31:0] next_claim;
+  logic [K-1:0][31:0][31:0] other_claimed;
+  logic [31:0]             scan_claimed;
+  logic [31:0]             mark_claimed;
   logic [31:0][5:0]        input_residual;
   logic [31:0][5:0]        output_residual;
 
+  // the other runs' claims, registered from their next state
+  if (K == 1) begin : g_single
+    assign other_claimed = '0;
+  end else begin : g_claims
+    logic [K-1:0][31:0][31:0] next_other_claimed;
+
+    always_comb begin
+      for (int k = 0; k < K; k++) begin
+        next_other_claimed[k] = '0;
+        for (int j = 0; j < K; j++) begin
+          if (j != k) next_other_claimed[k] = next_other_claimed[k] | next_claim[j];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      other_claimed <= next_other_claimed;
+    end
+  end
+
+  // claims of the entries that the scanner checks and marks
   always_comb begin
-    claimed = '0;
+    scan_claimed = '0;
+    mark_claimed = '0;
     for (int k = 0; k < K; k++) begin
       for (int i = 0; i < 32; i++) begin
-        for (int o = 0; o < 32; o++) begin
-          claimed[i][o] = claimed[i][o] | matched[k][i] & matched_output[k][i] == 5'(o);
-        end
+        scan_claimed[i] = scan_claimed[i] | matched[k][i] & matched_output[k][i] == scan_output;
+        mark_claimed[i] = mark_claimed[i] | matched[k][i] & matched_output[k][i] == mark_output;
       end
     end
   end
@@ -260,14 +302,15 @@ module xbs_sched #(
       .armed           (armed),
       .starved         (starved),
       .weight          (weight),
-      .claimed         (claimed),
+      .other_claimed   (other_claimed[k]),
       .input_residual  (input_residual),
       .output_residual (output_residual),
       .accept_lost     (accept_lost[k]),
       .accept          (accept[k]),
       .run_slot        (run_slot[k]),
       .matched         (matched[k]),
-      .matched_output  (matched_output[k])
+      .matched_output  (matched_output[k]),
+      .next_claim      (next_claim[k])
     );
   end
 
@@ -342,7 +385,8 @@ module xbs_sched #(
       .commit_kept    (kept[p]),
       .armed          (armed[p]),
       .starved        (starved[p]),
-      .claimed        (claimed[p]),
+      .scan_claimed   (scan_claimed[p]),
+      .mark_claimed   (mark_claimed[p]),
       .ingest_write   (ingest_write[p]),
       .ingest_output  (ingest_output[p]),
       .ingest_weight  (ingest_weight[p]),

@@ -11,14 +11,15 @@ module xbs_subscheduler #(
   input  logic [31:0][31:0]      armed,
   input  logic [31:0][31:0]      starved,
   input  logic [31:0][31:0][3:0] weight,
-  input  logic [31:0][31:0]      claimed,
+  input  logic [31:0][31:0]      other_claimed,
   input  logic [31:0][5:0]       input_residual,
   input  logic [31:0][5:0]       output_residual,
   input  logic [31:0]            accept_lost,
   output logic [31:0][31:0]      accept,
   output logic [1:0]             run_slot,
   output logic [31:0]            matched,
-  output logic [31:0][4:0]       matched_output
+  output logic [31:0][4:0]       matched_output,
+  output logic [31:0][31:0]      next_claim
 );
 
   function automatic logic [4:0] index_of(input logic [31:0] one_hot);
@@ -109,6 +110,15 @@ module xbs_subscheduler #(
     end
   end
 
+  // own claims by decode, for the first C0 of a run, where the matching still holds the previous run's
+  logic [31:0][31:0] own_claimed;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      own_claimed[i] = {32{matched[i]}} & (32'd1 << matched_output[i]);
+    end
+  end
+
   logic [31:0][31:0] grant_candidate;
   logic [31:0][4:0]  grant_max_key;
 
@@ -123,7 +133,7 @@ module xbs_subscheduler #(
     logic [4:0]       max_key_q;
 
     for (genvar i = 0; i < 32; i++) begin : g_input
-      assign request[i] = armed[i][o] & ~claimed[i][o] & input_open[i];
+      assign request[i] = armed[i][o] & ~other_claimed[i][o] & ~own_claimed[i][o] & input_open[i];
       assign starved_request[i] = starved[i][o];
       assign weight_request[i] = weight[i][o];
     end
@@ -280,6 +290,17 @@ module xbs_subscheduler #(
     end
   end
 
+  // claims after the next edge, for the other runs' request masks
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (accept_cycle && kept[i]) begin
+        next_claim[i] = {32{next_matched[i]}} & accept[i];
+      end else begin
+        next_claim[i] = {32{next_matched[i]}} & (32'd1 << matched_output[i]);
+      end
+    end
+  end
+
   // pointers move in the first iteration only
   logic pointer_clk;
 
@@ -306,17 +327,25 @@ module xbs_subscheduler #(
     end
   end
 
+`ifndef SYNTHESIS
+  // assertions wait for the first core reset, because the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) reset_seen <= 1'b1;
+  end
+
   // iteration latency and matching legality
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
     accept_cycle && !$past(core_reset, 3) |-> $past(request_cycle, 3) && !$past(request_cycle, 2) && !$past(request_cycle));
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
     !$stable({matched, output_matched}) |-> $past(accept_cycle || run_start));
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
     request_cycle && !$past(core_reset) |-> $stable({input_residual, output_residual}) && $stable(slot_mod_k));
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
     accept_cycle |-> (kept & matched) == '0 && (output_taken & output_matched) == '0);
 
   for (genvar o = 0; o < 32; o++) begin : g_legal
@@ -326,7 +355,8 @@ module xbs_subscheduler #(
       assign taken_by[i] = kept_choice[i][o];
     end
 
-    assert property (@(posedge clk) disable iff (core_reset) accept_cycle |-> $onehot0(taken_by));
+    assert property (@(posedge clk) disable iff (core_reset || !reset_seen) accept_cycle |-> $onehot0(taken_by));
   end
+`endif
 
 endmodule
