@@ -3,6 +3,8 @@ Oolite-XBS verification
 
 The block is verified in simulation by one self-checking testbench, `xbs_tb` (tb/xbs_tb.sv), against a reference model written from the specification (tb/xbs_model.sv). The model is given the pins at every `clk` edge and predicts `slot_start`, `sched_ready`, every grant and select lane and every AXI response, with its data and the edge from which it is valid. A difference fails the run in the cycle in which it is seen. The testbench also acts as the link-layer neighbor of the report contract. It keeps the VOQs, reports them, and fails a run on a first-cell grant to an empty VOQ, a wrong first or last flag, or a select that does not match its grant.
 
+The AXI readies are checked against the core's reset in every `clk` cycle. An assertion in the testbench fails the run when awready, wready or arready is high in a cycle in which the model has the core in reset. Each ready must also hold its value through a `reg_clk` cycle and be low in every `reg_clk` cycle that contains a cycle of core reset, and the model fails a run on a handshake in such a `reg_clk` cycle. The assertion's pass action counts its checks, so a build with assertions turned off fails every run.
+
 The RTL is simulated as the design is built, with one sub-scheduler. The model reads K from the ID register before any traffic. `scan_en`, `scan_in` and `test_mode` are held at 0 in every run, so scan shift and capture are not simulated here.
 
 Runs
@@ -19,13 +21,15 @@ run                 contents
 `ignored_window`    reports in the slot of a first-cell grant and the slot before, then random traffic with stale echoes; REPORTS_IGNORED must equal the neighbor's count
 `starvation`        a light VOQ behind 12 heavy starved ones, VOQs armed after a long idle time, VOQs stale only while a run or the commit holds them, and the age test and mark with the entry emptied, armed or accepted between them
 `unbalanced`        60% of each input's traffic to its own output
-`core_reset`        core resets in traffic, mid-slot and at a slot start, a read taken across the reset, and an access in the first cycle after it
+`core_reset`        core resets in traffic that begin on a `reg_clk` edge and between two: transfers taken at the edge at which the readies fall and one `reg_clk` cycle earlier, transfers presented while the readies are low and in the first `reg_clk` cycle after the reset, the edges at which the readies fall and rise for either parity of the reset's first and last edge, an indirect read across the reset, and resets mid-slot and at a slot start with an access in the first cycle after one
 `reg_reset`         register-port resets with a read in flight and while idle
 `bist_pass`         BIST after traffic, a STATUS read in the last busy cycle, and traffic after the test
 `bist_fail`         starts refused while ENABLE is set or a lock is held, CTRL writes refused during BIST, and a stuck-at bit in SRAM 5
 `bist_faults`       a stuck-at cell in every SRAM but SRAM 30, each at its own address and bit and of either value, and a read-disturbed cell in SRAM 30
 `registers`         every register and response case of the interface, strobes, split and simultaneous writes and reads, stalled responses, own thresholds, and indirect reads during initialization, traffic and idle
 ==================  ==========================================================================================
+
+`make bench_ones` runs the RTL from an all-ones start of every flip-flop in Verilator (``--x-initial unique`` and ``+verilator+rand+reset+1``). The SRAM model fills its words at random in any start. The RTL's own assertions are disabled until the first core reset has acted, which from all ones is the first edge, because the reset register powers up set.
 
 Sign-off also runs every run on the synthesized and the final netlist, each from four start states of the flip-flops: all ones and three random draws. Outputs of a clock domain are judged only from the edge at which its reset has acted. The core outputs are judged from the cycle in which the model sees the core reset leave its synchronizer, and the register port's responses from the cycle in which the register port's own reset has acted, which from the all-ones start is one `clk` edge later. Before that a flip-flop at one can raise `s_axi_bvalid` or `s_axi_rvalid` with no access in flight, which the testbench flagged in every run from the all-ones start until it waited for that reset.
 
@@ -39,6 +43,7 @@ target               what it runs
 ===================  ====================================================================================
 `make bench`         every run in Verilator, as sign-off runs them (build folder build/tb)
 `make bench_sim`     every run in the four-state simulator
+`make bench_ones`    every run in Verilator from an all-ones start (build folder build/tb/ones)
 `make bench_model`   the model alone, against cases worked out by hand (tb/xbs_model_tb.sv)
 `make bench_wrap`    a VOQ reported after the slot number wraps, about 790,000 cycles, so not one of the twelve
 ===================  ====================================================================================

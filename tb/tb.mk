@@ -51,6 +51,19 @@ bench_sim: SHELL := /bin/bash
 bench_sim: $(TB_FILES) $(TB_RTL)
 	$(call tb_each,$(call simulate,$(TB_TOP),$(TB_CELLS) $(TB_RTL) $(TB_FILES),$$args $(TB_PERIOD)),$(TB_BUILD)/sim/runs)
 
+# every run from an all-ones start of every flip-flop, in a build of its own
+TB_ONES := $(TB_BUILD)/ones/V$(TB_TOP)
+
+$(TB_ONES): $(TB_FILES) $(TB_RTL) rtl/files.f
+	@mkdir -p $(@D)
+	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+		--top-module $(TB_TOP) -Mdir $(@D) -o V$(TB_TOP) -j $(TB_JOBS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) \
+		> $(@D)/build.log 2>&1 || { grep -m20 -A4 "%Error" $(@D)/build.log; exit 1; }
+
+bench_ones: SHELL := /bin/bash
+bench_ones: $(TB_ONES)
+	$(call tb_each,$(TB_ONES) $$args $(TB_PERIOD) +verilator+rand+reset+1,$(TB_BUILD)/ones/runs)
+
 # a VOQ reported after the slot number wraps: about 790,000 cycles, so kept out of design.json
 bench_wrap: $(TB_VERILATOR)
 	@mkdir -p $(TB_BUILD)/verilator/runs
@@ -60,8 +73,9 @@ bench_wrap: $(TB_VERILATOR)
 # the reference model alone, against scenarios worked out by hand
 bench_model:
 	@mkdir -p $(TB_BUILD)/model
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module xbs_model_tb -Mdir $(TB_BUILD)/model \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module xbs_model_tb -Mdir $(TB_BUILD)/model -j $(TB_JOBS) \
 		-o Vxbs_model_tb tb/xbs_model.sv tb/xbs_model_tb.sv > $(TB_BUILD)/model/build.log 2>&1
-	$(TB_BUILD)/model/Vxbs_model_tb | grep -v "^- "
+	$(TB_BUILD)/model/Vxbs_model_tb > $(TB_BUILD)/model/run.log 2>&1; grep -v "^- " $(TB_BUILD)/model/run.log; \
+		grep -q "^MODEL PASS" $(TB_BUILD)/model/run.log
 
-.PHONY: bench bench_sim bench_wrap bench_model
+.PHONY: bench bench_sim bench_ones bench_wrap bench_model

@@ -67,10 +67,9 @@ package xbs_model_pkg;
     int disturb_port;
 
     // reset synchronizers and time
-    bit sync1, sync2, sync3, reg_sync1, reg_sync2;
+    bit sync1, sync2, sync3, sync4, reg_sync1, reg_sync2;
     bit known, reg_known;
-    bit in_reset;
-    int reset_run;
+    bit in_reset, in_reset_before;
     longint edges;
     longint last_reg_edge;
     longint reset_end_edge;
@@ -169,6 +168,7 @@ package xbs_model_pkg;
       sync1 = 1;
       sync2 = 1;
       sync3 = 1;
+      sync4 = 1;
       reg_sync1 = 1;
       reg_sync2 = 1;
       edges = 0;
@@ -447,8 +447,9 @@ package xbs_model_pkg;
         if (pend[n].write && pend[n].raised < 0) w = pend[n];
       if ((p.aw_hs || p.w_hs || p.ar_hs) && port_busy())
         flag("the register port took a transfer while another was in progress");
-      if ((p.aw_hs || p.w_hs || p.ar_hs) && in_reset && reset_run >= 1)
-        flag("the register port took a transfer while the core was in reset");
+      // a ready holds for a whole reg_clk cycle and must be low if either of its clk cycles is in core reset
+      if ((p.aw_hs || p.w_hs || p.ar_hs) && (in_reset || in_reset_before))
+        flag("the register port took a transfer in a reg_clk cycle in which the core was in reset");
       if (p.aw_hs || p.w_hs) begin
         if (w == null) begin
           w = new();
@@ -639,8 +640,9 @@ package xbs_model_pkg;
       edges++;
       if (p.reg_edge) last_reg_edge = edges;
 
-      // two synchronizer stages, then the register that distributes the reset
-      reset_cycle = !sync3;
+      // two synchronizer stages, the look-ahead register, then the register that distributes the reset
+      reset_cycle = !sync4;
+      sync4 = sync3;
       sync3 = sync2;
       sync2 = sync1;
       sync1 = p.rst_n;
@@ -665,15 +667,13 @@ package xbs_model_pkg;
       observe_handshakes(p);
 
       if (reset_cycle) begin
-        reset_run++;
         core_reset();
         reset_accesses();
         known = 1;
-      end else begin
-        reset_run = 0;
-        if (known) core_cycle(p);
-      end
-      in_reset = !sync3;
+      end else if (known)
+        core_cycle(p);
+      in_reset_before = in_reset;
+      in_reset = !sync4;
       if (reset_cycle && !in_reset) reset_end_edge = edges;
     endfunction
 

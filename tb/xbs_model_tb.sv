@@ -88,6 +88,21 @@ module xbs_model_tb;
     expect_value("ready at slot 3", model.ready, 1);
     expect_value("cycle of ready", model.cycle, 36);
 
+    // rst_n acts at the fifth edge after it falls, and the core leaves reset four edges after it rises
+    reset_model();
+    run_to(4, 0);
+    pins.rst_n = 0;
+    repeat (4) tick();
+    expect_value("ready four edges after rst_n falls", model.ready, 1);
+    tick();
+    expect_value("ready five edges after rst_n falls", model.ready, 0);
+    pins.rst_n = 1;
+    repeat (3) tick();
+    expect_value("in reset three edges after rst_n rises", model.in_reset, 1);
+    tick();
+    expect_value("in reset four edges after rst_n rises", model.in_reset, 0);
+    expect_value("cycle after the reset", model.cycle, 0);
+
     // one VOQ armed before phase 6 of slot 10: both runs accept it in one cycle, the earlier target keeps it
     reset_model();
     run_to(9, 4);

@@ -100,6 +100,9 @@ module xbs_tb;
     end
   end
 
+  // first and last edge of the latest core reset (E1, E2), counted as the model counts edges
+  longint reset_begin, reset_end;
+
   // ---------------------------------------------------------------
   // the model follows every rising edge
 
@@ -129,6 +132,8 @@ module xbs_tb;
     end
     clk_edges++;
     model.clock(pins);
+    if (model.in_reset && !model.in_reset_before) reset_begin = model.edges;
+    if (!model.in_reset && model.in_reset_before) reset_end = model.edges;
   end
 
   // ---------------------------------------------------------------
@@ -145,9 +150,10 @@ module xbs_tb;
     cap_bresp = bresp;
     cap_rresp = rresp;
     cap_rdata = rdata;
-    if (model.known && errors < max_errors) begin
+    if (model != null && model.known && errors < max_errors) begin
       judged_cycles++;
       compare_outputs();
+      check_readies();
       // the register port is judged only once its own reset has acted, because its synchronizer can
       // start released and its responses then hold their power-up values (bvalid high from all ones)
       if (model.reg_known) model.check_responses(bvalid === 1'b1, bresp, rvalid === 1'b1, rresp, rdata);
@@ -158,6 +164,38 @@ module xbs_tb;
       neighbor_cycle();
     end
   end
+
+  // readies against the core's reset
+  bit [2:0] readies_first_half;
+  bit reset_first_half, first_half_seen;
+  bit readies_were_up;
+  longint readies_fall, readies_rise;
+  int ready_checks;
+
+  function automatic void check_readies();
+    bit [2:0] readies = {cap_awready, cap_wready, cap_arready};
+    no_ready_in_core_reset: assert (!(model.in_reset && readies != 0)) ready_checks++;
+      else fail($sformatf("edge %0d: readies (aw, w, ar) %03b in a cycle of core reset", model.edges, readies));
+
+    if (model.is_reg_edge(model.edges)) begin
+      readies_first_half = readies;
+      reset_first_half = model.in_reset;
+      first_half_seen = 1;
+      if (readies_were_up && readies == 0) readies_fall = model.edges;
+      if (!readies_were_up && readies != 0) readies_rise = model.edges;
+      readies_were_up = readies != 0;
+      return;
+    end
+    if (!first_half_seen) return;
+
+    // the second clk cycle of a reg_clk cycle
+    if ((reset_first_half || model.in_reset) && (readies | readies_first_half) != 0)
+      fail($sformatf("readies (aw, w, ar) %03b and %03b in the reg_clk cycle from edge %0d, which holds core reset",
+                     readies_first_half, readies, model.edges - 1));
+    else if (readies != readies_first_half)
+      fail($sformatf("readies (aw, w, ar) went from %03b to %03b inside the reg_clk cycle from edge %0d",
+                     readies_first_half, readies, model.edges - 1));
+  endfunction
 
   function automatic void compare_outputs();
     string where = $sformatf("cycle %0d slot %0d phase %0d", model.cycle, model.slot, model.phase);
@@ -551,6 +589,9 @@ module xbs_tb;
 
   bit axi_abort;
 
+  // edges of the last transfer's handshake and response
+  longint taken_edge, answered_edge;
+
   task automatic axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp);
     awaddr = addr;
     wdata = data;
@@ -575,10 +616,12 @@ module xbs_tb;
         return;
       end
     end
+    taken_edge = model.edges;
     do begin
       @(negedge clk);
       if (axi_abort) return;
     end while (!hs_b);
+    answered_edge = model.edges;
     resp = hs_bresp;
   endtask
 
@@ -598,10 +641,12 @@ module xbs_tb;
         return;
       end
     end
+    taken_edge = model.edges;
     do begin
       @(negedge clk);
       if (axi_abort) return;
     end while (!hs_r);
+    answered_edge = model.edges;
     data = hs_rdata;
     resp = hs_rresp;
   endtask
@@ -938,11 +983,16 @@ module xbs_tb;
     while ((model.m5 + c - int'(model.slot)) % 5 != 1) c++;
     schedule_packet(c - 1, 8, 9, 1);
     wait_phase(c + 4, 9);
-    write_reg(CTRL, 1);
-    wait_phase(c + 5, 7);
-    if (!model.cv[8] || model.co[8] != 9 || model.starved[8][9])
-      fail($sformatf("VOQ (8,9) in slot %0d: commit %0b to %0d, starved %0b, expected committed unmarked", c + 5,
-                     model.cv[8], model.co[8], model.starved[8][9]));
+    // the response can come after phase 7 of the next slot, depending on the reg_clk edge of phase 0
+    fork
+      write_reg(CTRL, 1);
+      begin
+        wait_phase(c + 5, 7);
+        if (!model.cv[8] || model.co[8] != 9 || model.starved[8][9])
+          fail($sformatf("VOQ (8,9) in slot %0d: commit %0b to %0d, starved %0b, expected committed unmarked", c + 5,
+                         model.cv[8], model.co[8], model.starved[8][9]));
+      end
+    join
     slots(20);
     if (served[8][9] + served[3][14] != served_before + 2)
       fail($sformatf("VOQs (8,9) and (3,14) served %0d times together, expected once each",
@@ -964,6 +1014,79 @@ module xbs_tb;
     read_counters();
   endtask
 
+  // when an access around a core reset is presented
+  localparam int AT_FALL = 0;
+  localparam int BEFORE_FALL = 1;
+  localparam int IN_RESET = 2;
+  localparam int AFTER_RESET = 3;
+
+  // a core reset from E1 to E2, length cycles later, with E1 on a reg_clk edge or between two, and one access:
+  // taken at the reg_clk edge at which the readies fall or one reg_clk cycle earlier, or presented in the first
+  // reg_clk cycle with the readies low or in the first one after the reset
+  task automatic reset_case(string what, bit on_reg_edge, int length, int timing, bit write, bit [11:0] addr,
+                            bit [31:0] data, bit [1:0] expected, output bit [31:0] value);
+    longint begin_edge, end_edge, fall_edge, rise_edge, present_edge, expected_taken;
+    longint fall_seen, rise_seen;
+    bit [1:0] resp;
+
+    // a transfer just answered keeps the port busy until the core drops its acknowledge
+    cycles(8);
+
+    // rst_n falls after edge n, so the core's reset begins at edge n + 4
+    do @(negedge clk); while (model.is_reg_edge(model.edges) != on_reg_edge);
+    rst_n = 0;
+    begin_edge = model.edges + 4;
+    end_edge = begin_edge + length;
+    fall_edge = on_reg_edge ? begin_edge : begin_edge - 1;
+    rise_edge = model.is_reg_edge(end_edge) ? end_edge : end_edge + 1;
+    case (timing)
+      AT_FALL: present_edge = fall_edge - 1;
+      BEFORE_FALL: present_edge = fall_edge - 3;
+      IN_RESET: present_edge = fall_edge;
+      default: present_edge = rise_edge;
+    endcase
+    expected_taken = (timing == AT_FALL) ? fall_edge : (timing == BEFORE_FALL) ? fall_edge - 2 : rise_edge + 2;
+
+    value = 0;
+    fork
+      begin
+        cycles(length);
+        rst_n = 1;
+      end
+      begin
+        while (model.edges < present_edge) @(negedge clk);
+        if (write) axi_write(addr, data, 4'hF, resp);
+        else axi_read(addr, value, resp);
+      end
+      // the edges of the readies before a transfer taken after the reset lowers them again
+      begin
+        while (model.edges <= rise_edge) @(negedge clk);
+        fall_seen = readies_fall;
+        rise_seen = readies_rise;
+      end
+    join
+    $display("xbs_tb: %s: core reset %0d to %0d, readies low %0d to %0d, taken at %0d, response %0d at %0d",
+             what, reset_begin, reset_end, fall_seen, rise_seen > fall_seen ? rise_seen : -1, taken_edge, resp,
+             answered_edge);
+
+    if (reset_begin != begin_edge || reset_end != end_edge)
+      fail($sformatf("%s: core reset from edge %0d to %0d, expected %0d to %0d", what, reset_begin, reset_end,
+                     begin_edge, end_edge));
+    if (taken_edge != expected_taken)
+      fail($sformatf("%s: taken at edge %0d, expected %0d", what, taken_edge, expected_taken));
+    if (resp != expected)
+      fail($sformatf("%s: answered %0d, expected %0d", what, resp, expected));
+    if (resp == SLVERR && answered_edge <= end_edge)
+      fail($sformatf("%s: SLVERR at edge %0d, before the reset ended at %0d", what, answered_edge, end_edge));
+    if (timing == AT_FALL && fall_seen != fall_edge)
+      fail($sformatf("%s: readies fell at edge %0d, expected %0d", what, fall_seen, fall_edge));
+    // the port was idle before the reset, so the readies follow the reset alone
+    if ((timing == IN_RESET || timing == AFTER_RESET) && (fall_seen != fall_edge || rise_seen != rise_edge))
+      fail($sformatf("%s: readies low from edge %0d to %s, expected %0d to %0d", what, fall_seen,
+                     rise_seen > fall_seen ? $sformatf("%0d", rise_seen) : "past the expected end", fall_edge,
+                     rise_edge));
+  endtask
+
   task automatic run_core_reset();
     bit [31:0] value;
     bit [1:0] resp;
@@ -973,32 +1096,59 @@ module xbs_tb;
     len_max = 8;
     arrivals_on = 1;
     slots(60);
-    // a read whose handshake comes two cycles after rst_n falls: the core is in reset before it executes it
-    // a slot has an even number of cycles, so each phase keeps one parity of reg_clk edges
-    do @(negedge clk); while (!((clk_edges % 2) == 0 && (model.phase == 4 || model.phase == 5)));
-    rst_n = 0;
-    @(negedge clk);
-    araddr = PAIRS_COMMITTED;
-    arvalid = 1;
-    @(negedge clk);
-    @(negedge clk);
-    if (hs_ar) arvalid = 0;
-    else $display("xbs_tb: the read beside the core reset was not taken at once");
-    cycles(9);
-    rst_n = 1;
-    while (arvalid || !hs_r) begin
-      if (hs_ar) arvalid = 0;
-      @(negedge clk);
-    end
-    $display("xbs_tb: the read across the core reset answered %0d", hs_rresp);
-    // an access presented in the first cycle after the reset
-    cycles(40);
-    core_reset(5);
-    wait_reset_end();
-    axi_read(STARVE_LIMIT, value, resp);
-    if (resp != OKAY || value != 256) fail($sformatf("STARVE_LIMIT after the core reset reads %0d (%0d)", value, resp));
+
+    // accesses taken as the readies fall, and one reg_clk cycle before, in flight across the reset
+    reset_case("read at the fall, E1 on a reg_clk edge", 1, 9, AT_FALL, 0, PAIRS_COMMITTED, 0, SLVERR, value);
     wait_ready();
-    slots(100);
+    slots(10);
+    reset_case("write at the fall, E1 between reg_clk edges", 0, 8, AT_FALL, 1, STARVE_LIMIT, 16'h0055, SLVERR, value);
+    read_reg(STARVE_LIMIT, value);
+    if (value != 256) fail($sformatf("STARVE_LIMIT reads %0d after a write answered SLVERR", value));
+    wait_ready();
+    slots(10);
+    write_reg(STARVE_LIMIT, 16'h0033);
+    reset_case("read before the fall, E1 on a reg_clk edge", 1, 6, BEFORE_FALL, 0, STARVE_LIMIT, 0, SLVERR, value);
+    wait_ready();
+    slots(10);
+    write_reg(STARVE_LIMIT, 16'h0033);
+    reset_case("read before the fall, E1 between reg_clk edges", 0, 7, BEFORE_FALL, 0, STARVE_LIMIT, 0, OKAY, value);
+    if (value != 16'h0033) fail($sformatf("STARVE_LIMIT reads %0d before the core reset", value));
+    wait_ready();
+    slots(10);
+
+    // accesses that wait for the readies, with E1 and E2 each on a reg_clk edge and between two
+    write_reg(STARVE_LIMIT, 16'h0033);
+    reset_case("read in the reset, E1 on a reg_clk edge", 1, 9, IN_RESET, 0, STARVE_LIMIT, 0, OKAY, value);
+    if (value != 256) fail($sformatf("STARVE_LIMIT reads %0d after the core reset", value));
+    wait_ready();
+    slots(10);
+    reset_case("write in the reset, E1 between reg_clk edges", 0, 9, IN_RESET, 1, STARVE_LIMIT, 16'h0066, OKAY, value);
+    read_reg(STARVE_LIMIT, value);
+    if (value != 16'h0066) fail($sformatf("STARVE_LIMIT reads 0x%0h after a write taken after the core reset", value));
+    wait_ready();
+    slots(10);
+    reset_case("read after the reset, E1 on a reg_clk edge", 1, 4, AFTER_RESET, 0, STARVE_LIMIT, 0, OKAY, value);
+    if (value != 256) fail($sformatf("STARVE_LIMIT reads %0d after the core reset", value));
+    wait_ready();
+    slots(10);
+    reset_case("write after the reset, E1 between reg_clk edges", 0, 4, AFTER_RESET, 1, STARVE_LIMIT, 16'h0044, OKAY,
+               value);
+    wait_ready();
+    slots(60);
+
+    // an indirect read waiting for its scan position, which comes only in a slot with m = 4
+    do @(negedge clk); while (!(model.m5 == 0 && model.phase == 0 && !model.in_reset));
+    fork
+      axi_read(VOQ_WORD_LO, value, resp);
+      begin
+        cycles(8);
+        core_reset(6);
+      end
+    join
+    if (resp != SLVERR) fail($sformatf("an indirect read across the core reset answered %0d", resp));
+    wait_ready();
+    slots(40);
+
     // resets in the middle of a slot and at a slot start
     wait_phase(int'(model.slot) + 2, 7);
     core_reset(4);
@@ -1338,6 +1488,17 @@ module xbs_tb;
     max_errors = 1;
     void'($value$plusargs("max_errors=%d", max_errors));
     axi_abort = 0;
+    taken_edge = -1;
+    answered_edge = -1;
+    reset_begin = -1;
+    reset_end = -1;
+    readies_first_half = 0;
+    reset_first_half = 0;
+    first_half_seen = 0;
+    readies_were_up = 0;
+    readies_fall = -1;
+    readies_rise = -1;
+    ready_checks = 0;
     cap_awready = 0;
     cap_wready = 0;
     cap_arready = 0;
@@ -1372,6 +1533,8 @@ module xbs_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     cycles(40);
+    // the assertion's pass action counts, so that a build with assertions off cannot pass
+    if (ready_checks == 0) fail("the readies were never checked against the core's reset");
     if (failed) begin
       $error("BENCH FAIL: %0d mismatches", errors);
     end else begin
