@@ -62,24 +62,6 @@ foreach inst $srams {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
 }
 
-# The register port's readies are gated by a core-clock register, and its path to those reg_clk
-# outputs has only the half reg_clk period less the output delay (about 130 ps), so that register
-# takes its clock from higher up the tree.
-set early_register [$block findInst {port_core_reset$_DFF_P_}]
-set early_pin [$early_register findITerm CLK]
-set early_net [$early_pin getNet]
-for {set level 0} {$level < $early_clock_levels} {incr level} {
-    set driver ""
-    foreach term [$early_net getITerms] {
-        if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set early_net [[$driver findITerm A] getNet]
-}
-$early_pin disconnect
-$early_pin connect $early_net
-puts "port_core_reset clocked $level buffers up the tree, from [$early_net getName]"
-
 # register domain tree to the core tree's mean insertion, by buffers ahead of the clock mux
 set ::clock_tree_built 1
 estimate_parasitics -placement

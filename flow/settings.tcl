@@ -61,7 +61,6 @@ set clock_balance_limit 30
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 5
-set early_clock_levels 2
 # the request stage's capture registers were clocked 47 to 57 ps ahead of their launch registers behind
 # the clock gates (run 06), so the tree may spend this much skew where a late path gains by it; it spent
 # none in runs 07 and 08, because it cannot check hold at the clock gates and ports
