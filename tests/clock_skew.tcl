@@ -76,5 +76,23 @@ set message [format "%s: clk mean insertion %.1f ps, reg_clk %.1f ps, difference
     $corner [dict get $insertion clk] [dict get $insertion reg_clk] $difference]
 if {abs($difference) > $clock_balance_limit} { fail "$message, over $clock_balance_limit ps" } else { puts "pass: $message" }
 
+# launch and capture clock latency on the worst setup paths, read back from the timer's report
+set path_count [expr {[info exists ::env(SKEW_PATHS)] ? $::env(SKEW_PATHS) : 20}]
+set report_file [file join [file dirname $::env(LAYOUT_DEF)] skew_paths_$corner.rpt]
+report_checks -path_delay max -to [all_registers -data_pins] -group_path_count $path_count -unique_paths_to_endpoint > $report_file
+set report [open $report_file]
+set latencies {}
+puts [format "%8s %8s %8s %8s  %s" slack launch capture skew "start -> end"]
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} { set latencies {} }
+    regexp {^Endpoint: (\S+)} $line -> end
+    if {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $line -> latency]} { lappend latencies $latency }
+    if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack] && [llength $latencies] == 2} {
+        lassign $latencies launch capture
+        puts [format "%8.1f %8.1f %8.1f %8.1f  %s -> %s" $slack $launch $capture [expr {$capture - $launch}] $start $end]
+    }
+}
+close $report
+
 puts "skew: $failures failed"
 if {$failures} { exit 1 }
