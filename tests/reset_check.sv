@@ -62,8 +62,8 @@ module reset_check;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
 
-    // the core leaves reset at the third edge after the release, and cycle 0 follows it
-    repeat (3) @(posedge clk);
+    // the core leaves reset at the fourth edge after the release, and cycle 0 follows it
+    repeat (4) @(posedge clk);
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
