@@ -19,7 +19,7 @@ run                 contents
 `one_cell`          one-cell VOQs accepted by two runs in one cycle, a VOQ claimed by the matching awaiting commit, and hot one-cell VOQs
 `permutation`       a permutation of one-cell packets, which must give between 7.9 and 8 pairs per slot
 `ignored_window`    reports in the slot of a first-cell grant and the slot before, then random traffic with stale echoes; REPORTS_IGNORED must equal the neighbor's count
-`starvation`        a light VOQ behind 12 heavy starved ones, VOQs armed after a long idle time, VOQs stale only while a run or the commit holds them, and the age test and mark with the entry emptied, armed or accepted between them
+`starvation`        a light VOQ behind 12 heavy starved ones, VOQs armed after a long idle time, VOQs stale only while a run or the commit holds them, the age test and mark with the entry emptied, armed or accepted between them, an age test in phase 0 just after the slot number changes, and a STARVE_LIMIT write that takes effect between two age tests of one slot
 `unbalanced`        60% of each input's traffic to its own output
 `core_reset`        core resets in traffic that begin on a `reg_clk` edge and between two: transfers taken at the edge at which the readies fall and one `reg_clk` cycle earlier, transfers presented while the readies are low and in the first `reg_clk` cycle after the reset, the edges at which the readies fall and rise for either parity of the reset's first and last edge, an indirect read across the reset, and resets mid-slot and at a slot start with an access in the first cycle after one
 `reg_reset`         register-port resets with a read in flight and while idle
@@ -46,6 +46,7 @@ target               what it runs
 `make bench_ones`    every run in Verilator from an all-ones start (build folder build/tb/ones)
 `make bench_model`   the model alone, against cases worked out by hand (tb/xbs_model_tb.sv)
 `make bench_wrap`    a VOQ reported after the slot number wraps, about 790,000 cycles, so not one of the twelve
+`make bench_k2`      runs `one_cell`, `workload` and `starvation` in Verilator at K = 2 (build folder build/tb/k2)
 ===================  ====================================================================================
 
 Coverage and mutants

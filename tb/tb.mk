@@ -16,7 +16,8 @@ TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)
 # one line of plusargs for each run
 tb_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-# $(call tb_each,COMMAND,FOLDER): runs COMMAND with the plusargs of each run in $$args, logs to FOLDER
+# $(call tb_each,COMMAND,FOLDER[,RUNS]): runs COMMAND with the plusargs of each run in $$args, logs to FOLDER;
+# RUNS prints the plusarg lines, by default those of design.json
 define tb_each
 @mkdir -p $(2); passed=0; failed=0; \
 while read -r args; do \
@@ -31,7 +32,7 @@ while read -r args; do \
 		failed=$$((failed + 1)); printf "FAIL  %-60s %6.1f s\n" "$$name" "$$seconds"; \
 		grep -m1 "BENCH FAIL\|Assert\|Error" $(2)/$$name.log; \
 	fi; \
-done < <($(tb_runs)); \
+done < <($(or $(3),$(tb_runs))); \
 echo "bench: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 
@@ -64,6 +65,20 @@ bench_ones: SHELL := /bin/bash
 bench_ones: $(TB_ONES)
 	$(call tb_each,$(TB_ONES) $$args $(TB_PERIOD) +verilator+rand+reset+1,$(TB_BUILD)/ones/runs)
 
+# runs with overlapping matchings, at two sub-schedulers in a build of its own
+TB_K2 := $(TB_BUILD)/k2/V$(TB_TOP)
+TB_K2_RUNS := +test=one_cell +test=workload +test=starvation
+
+$(TB_K2): $(TB_FILES) $(TB_RTL) rtl/files.f
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module $(TB_TOP) \
+		-GSUBSCHEDULERS=2 -Mdir $(@D) -o V$(TB_TOP) -j $(TB_JOBS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) \
+		> $(@D)/build.log 2>&1 || { grep -m20 -A4 "%Error" $(@D)/build.log; exit 1; }
+
+bench_k2: SHELL := /bin/bash
+bench_k2: $(TB_K2)
+	$(call tb_each,$(TB_K2) $$args $(TB_PERIOD),$(TB_BUILD)/k2/runs,printf '%s\n' $(TB_K2_RUNS))
+
 # a VOQ reported after the slot number wraps: about 790,000 cycles, so kept out of design.json
 bench_wrap: $(TB_VERILATOR)
 	@mkdir -p $(TB_BUILD)/verilator/runs
@@ -78,4 +93,4 @@ bench_model:
 	$(TB_BUILD)/model/Vxbs_model_tb > $(TB_BUILD)/model/run.log 2>&1; grep -v "^- " $(TB_BUILD)/model/run.log; \
 		grep -q "^MODEL PASS" $(TB_BUILD)/model/run.log
 
-.PHONY: bench bench_sim bench_ones bench_wrap bench_model
+.PHONY: bench bench_sim bench_ones bench_k2 bench_wrap bench_model

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module xbs_tb;
+module xbs_tb #(
+  parameter int SUBSCHEDULERS = 1
+);
   import xbs_model_pkg::*;
 
   localparam bit [11:0] ID = 12'h000;
@@ -39,7 +41,7 @@ module xbs_tb;
   wire [15:0] scan_out;
   logic scan_en, test_mode;
 
-  xbs dut (
+  xbs #(.SUBSCHEDULERS(SUBSCHEDULERS)) dut (
     .clk(clk), .rst_n(rst_n), .reg_clk(reg_clk), .reg_rst_n(reg_rst_n),
     .report_data(report_data), .grant_data(grant_data), .select_data(select_data),
     .slot_start(slot_start), .sched_ready(sched_ready),
@@ -952,6 +954,7 @@ module xbs_tb;
     slots(40);
     drain_traffic();
     starve_recheck();
+    starve_bound();
     read_counters();
   endtask
 
@@ -997,6 +1000,72 @@ module xbs_tb;
     if (served[8][9] + served[3][14] != served_before + 2)
       fail($sformatf("VOQs (8,9) and (3,14) served %0d times together, expected once each",
                      served[8][9] + served[3][14] - served_before));
+  endtask
+
+  // the bound of the age test across a slot change and across a STARVE_LIMIT write
+  task automatic starve_bound();
+    bit [31:0] value;
+    bit [15:0] limit_before, limit_after;
+    int outputs[16:20];
+    int a, u, m, change;
+    write_reg(CTRL, 0);
+    write_reg(STARVE_LIMIT, 4);
+
+    // armed in slot a, words 7m + 5 and 7m + 6 are tested in phase 11 of slot a + 4 and phase 0 of slot a + 5,
+    // at age 4 and 5, and only the second exceeds the limit
+    a = int'(model.slot) + 3;
+    while ((model.m5 + a + 4 - int'(model.slot)) % 5 == 4) a++;
+    m = (model.m5 + a + 4 - int'(model.slot)) % 5;
+    outputs[16] = 7 * m + 5;
+    outputs[17] = 7 * m + 6;
+    for (int i = 16; i <= 17; i++) schedule_packet(a - 1, i, outputs[i], 1);
+    wait_phase(a + 5, 2);
+    if (model.weight[16][outputs[16]] == 0 || model.weight[17][outputs[17]] == 0 || model.starved[16][outputs[16]] ||
+        !model.starved[17][outputs[17]])
+      fail($sformatf("marks at the slot change into slot %0d: (16,%0d) %0b, (17,%0d) %0b, expected only (17,%0d)", a + 5,
+                     outputs[16], model.starved[16][outputs[16]], outputs[17], model.starved[17][outputs[17]],
+                     outputs[17]));
+    read_reg(STARVED_MARKS, value);
+
+    // armed in slot a and at age 3 in slot u, words 7m + 1 to 7m + 3 are tested in phases 4 to 6 while
+    // STARVE_LIMIT goes from 2 to 3, so only the tests before the change mark
+    write_reg(STARVE_LIMIT, 2);
+    a = int'(model.slot) + 3;
+    u = a + 3;
+    m = (model.m5 + u - int'(model.slot)) % 5;
+    for (int x = 1; x <= 3; x++) begin
+      outputs[17 + x] = 7 * m + x;
+      schedule_packet(a - 1, 17 + x, outputs[17 + x], 1);
+    end
+
+    // the write is taken at the reg_clk edge that begins phase 3 or 4 and takes effect two edges later
+    wait_phase(u, 2);
+    if (clk_edges % 2) @(negedge clk);
+    change = model.phase + 3;
+    fork
+      write_reg(STARVE_LIMIT, 3);
+      begin
+        wait_phase(u, change - 1);
+        limit_before = model.starve_limit;
+        @(negedge clk);
+        limit_after = model.starve_limit;
+      end
+    join
+    if (limit_before != 2 || limit_after != 3)
+      fail($sformatf("STARVE_LIMIT %0d in phase %0d and %0d in phase %0d of slot %0d, expected 2 and 3", limit_before,
+                     change - 1, limit_after, change, u));
+    // the write's response can come after the marks
+    while (model.slot == 16'(u) && model.phase < 9) @(negedge clk);
+    for (int x = 1; x <= 3; x++)
+      if (model.weight[17 + x][outputs[17 + x]] == 0 || model.starved[17 + x][outputs[17 + x]] != (x + 3 < change))
+        fail($sformatf("VOQ (%0d,%0d) tested in phase %0d of slot %0d, STARVE_LIMIT changed in phase %0d: starved %0b",
+                       17 + x, outputs[17 + x], x + 3, u, change, model.starved[17 + x][outputs[17 + x]]));
+    read_reg(STARVED_MARKS, value);
+
+    write_reg(CTRL, 1);
+    slots(20);
+    for (int i = 16; i <= 20; i++)
+      if (served[i][outputs[i]] == 0) fail($sformatf("VOQ (%0d,%0d) was not served after ENABLE", i, outputs[i]));
   endtask
 
   task automatic run_unbalanced();
