@@ -66,7 +66,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - high
      - All runs accept in the same cycle, since every run starts at phase 6. At K = 2 the runs for slots 12 and 13 both accept VOQ (3,7), holding one one-cell packet, in phase 9. The claim masks only from the next cycle, so both commit and the second grant goes to an empty VOQ.
      - An accept is dropped when a run with an earlier target slot accepts the same VOQ in the same cycle. The commit re-check also drops a pair whose VOQ is no longer armed.
-     - run `one_cell` (same-cycle case) at K = 2; at K = 1, the build of record, runs never overlap
+     - run `one_cell` (same-cycle case) at K = 2 in `make bench_k2`; at K = 1, the build of record, runs never overlap
    * - S2
      - high
      - The ignore window compared 16-bit slot stamps. A VOQ served in slot 100 and idle for 65,534 slots was reported in slot 98 after the wrap, and the report was taken as stale, so the packet waited.
@@ -87,3 +87,68 @@ The plan was reviewed before design work by readers who had only the requirement
      - Scan capture (`test_mode` 1, `scan_en` 0) was timed in no mode, although the register domain is then clocked from the `clk` pin through the multiplexer, so a short handshake path could break hold only in capture.
      - A fourth constraint set, `capture`, times capture at 5 ns at the slow and fast corners.
      - `capture` mode of the timing sign-off; its constraints pass the early sign-off, and its slack is closed after the clock tree
+
+Third reading
+-------------
+
+The sections changed since the second reading (the claim registers in Claims, the look-ahead register in Resets with the readies of the interface's Transfers, and the registered bound of the Starvation guard) were read by a reviewer who had only the requirements and the specification. Edges of `clk` are numbered, `reg_clk` edges fall on the even ones, and cycle n begins at edge n. T2 and T5 did not hold as the sections were written and T6 was ambiguous. The specification was changed for all three, as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - none
+     - Core reset with E1 on a `reg_clk` edge. `rst_n` falls between edges 8 and 9, the synchronizer's stages are set at 9 and 10, the look-ahead register at 11 and the reset register at 12, so E1 = 12 and the reset acts at 13. At edge 12 the look-ahead register shows cycle 12 in reset and the readies fall. A read taken at 12 is raised, the core's request register is reset at 13, and the read is answered with SLVERR after the reset. Holds.
+     - None needed.
+     - run `core_reset` (read at the fall, E1 on a `reg_clk` edge)
+   * - T2
+     - medium
+     - Core reset with E1 between `reg_clk` edges. `rst_n` falls between edges 9 and 10, so E1 = 13 and the interface requires the readies to fall at 12. At edge 12 the look-ahead register holds the reset of cycle 12 alone, which is clear, and only the synchronizer's second stage (set at 11) shows cycle 13 in reset. A front end built as Resets describes it keeps the readies high in cycles 12 and 13 and takes a transfer at edge 14, inside the reset. Does not hold as written in the plan. The interface is right. A transfer taken at 12 is executed in cycle 13, undone by the reset at 14 and answered with SLVERR after it, as the Responses table gives, but the Transfers bullet names only a transfer taken at E1.
+     - Resets now has the front end read the look-ahead register and the synchronizer's output at each `reg_clk` edge, one for each `clk` cycle of the `reg_clk` cycle that begins, as the RTL does. The Transfers bullet names the transfer taken one `clk` cycle before E1.
+     - run `core_reset` (write at the fall, E1 between `reg_clk` edges)
+   * - T3
+     - none
+     - Write whose handshakes straddle the reset, E1 = 13. The address is taken at edge 10 and the data is held back, the readies are low from 12, and after an eight-cycle reset (E2 = 21) they rise at 22. The data is taken at 24 and the request is raised then with the address that the register domain kept. The request is not stale, so the write takes effect at 26 and is answered with OKAY. Holds.
+     - None needed.
+     - not covered by a run
+   * - T4
+     - none
+     - Access in the first `reg_clk` cycle after the reset. With E2 = 21 or 22 the readies rise at 22, and an access presented in cycle 22 is taken at 24 and registered by the core at 25, after the cycle in which the core looks for a stale request. It is executed normally. A read returns the reset value and a write takes effect at 26. Holds.
+     - None needed.
+     - run `core_reset` (read after the reset with E1 on a `reg_clk` edge, write after it with E1 between)
+   * - T5
+     - medium
+     - Read in flight across the reset. A read is taken at edge 10, registered by the core at 11 and acknowledged with its data at 12. The front end samples the acknowledge at 14 and responds from 16. With E1 = 13 or 14 the reset clears the acknowledge after it was sampled and clears the core's response registers before 16. The plan then gives a response at 16, inside the reset, with data 0 and a response code that it does not state. The interface (Responses and Resets) gives SLVERR for every access raised before the reset, and run `core_reset` expects OKAY with the value from before the reset. A write in flight gets a response in the same way for a write that the reset has undone. With E1 of 12 or less the acknowledge is cleared before it is sampled and the read ends in SLVERR as stated. Does not hold.
+     - Resets and Transfers now state that the core's response registers have no reset, that a transfer whose acknowledge the front end sampled before the reset cleared it ends with the core's own response (OKAY, and for a write although the reset undoes it), and that SLVERR answers every other transfer raised before the reset.
+     - run `core_reset` (read before the fall, E1 between `reg_clk` edges, E1 = 13 and seven reset cycles), which checks for OKAY, an outcome that the specification does not give
+   * - T6
+     - low
+     - One-cycle core reset. `rst_n` is low across edge 10 alone, so the second stage is set at 11, the look-ahead register at 12 and the reset register at 13. E1 = 13 and E2 = 14, every core register takes its reset value at 14, and cycle 0 begins there. The readies are low in cycles 12 and 13 only, which needs the second stage as in T2. Low across edge 9 alone, `rst_n` gives E1 = 12, E2 = 13 and readies low from 12 to 14. A read taken at 10 meets T5 and also a stale answer from the core, registered at 15 or 16 as "waits one cycle" is read, so the response that the front end takes at 16 can be either. Holds for the readies once T2 is fixed, and is ambiguous for that read.
+     - `rst_n` must now stay low for at least four `clk` cycles (the port table of the interface and Resets in the plan), so a one-cycle reset lies outside the specification. The RTL's own assertions of the sub-scheduler were seen to fire after a one- and a two-cycle reset.
+     - not covered by a run (the shortest reset of run `core_reset` is four cycles)
+   * - T7
+     - none
+     - K = 1. The run of slot 10 (target 12) has its C0s in phases 6 and 10 of slot 10 and phase 2 of slot 11, and accepts (3,7) at the end of phase 5 of slot 11. In phase 6 the next run (target 13) decodes its registers in place and masks (3,7), while input 3 and output 7 stay open because the new run's matching is empty. The commit register claims (3,7) in phases 7 and 8, no C0 falls there, and the entry is disarmed at the end of phase 8 before the C0 of phase 10. One first-cell grant in slot 12. Holds.
+     - None needed.
+     - run `one_cell` (the matching awaiting commit at phase 6 of slot 25, and hot one-cell VOQs)
+   * - T8
+     - none
+     - K = 2. Sub-scheduler 1 starts at phase 6 of slot 9 (target 12) and sub-scheduler 0 at phase 6 of slot 10 (target 13), and both accept (3,7) at the end of phase 5 of slot 11, in the final iteration of one and the third of the other. The accept for slot 13 is dropped. At the C0 of phase 6 sub-scheduler 0 sees (3,7) in the register loaded at the end of phase 5 with the next state of the other matching, and the new run of sub-scheduler 1 (target 14) decodes its own registers. The commit register takes (3,7) at the end of phase 6 and it is disarmed at the end of phase 8. One grant in slot 12. At K = 3 the third run is masked alike. Holds.
+     - None needed.
+     - run `one_cell` at K = 2 in `make bench_k2`, in which both runs accept (3,7) in phase 9 of slot 10 and the run for slot 13 drops it
+   * - T9
+     - none
+     - STARVE_LIMIT write in the cycle before an age test. The write is taken at edge 100, registered at 101 and executed in cycle 101, and the limit changes at 102. The bound is loaded at 102 from the next limit, so the age test of cycle 102 uses the new limit and that of cycle 101 the old one. Holds.
+     - None needed.
+     - run `starvation` (STARVE_LIMIT from 2 to 3 between two age tests at age 3)
+   * - T10
+     - none
+     - Slot change before an age test. In phase 11 of slot 41 (m = 1) the scanner reads word 13, and the test in phase 0 of slot 42 uses the bound loaded at the end of phase 11 from the next slot number, 42. With stamp 37 and STARVE_LIMIT 4 the age is 5, and the entry is marked in phase 1 when it is armed and unclaimed in phases 0 and 1. Holds.
+     - None needed.
+     - run `starvation` (stamp a, STARVE_LIMIT 4, tested in phase 0 of slot a + 5)
