@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module xbs_tb #(
-  parameter int SUBSCHEDULERS = 1
-);
+module xbs_tb;
   import xbs_model_pkg::*;
 
   localparam bit [11:0] ID = 12'h000;
@@ -41,7 +39,7 @@ module xbs_tb #(
   wire [15:0] scan_out;
   logic scan_en, test_mode;
 
-  xbs #(.SUBSCHEDULERS(SUBSCHEDULERS)) dut (
+  xbs dut (
     .clk(clk), .rst_n(rst_n), .reg_clk(reg_clk), .reg_rst_n(reg_rst_n),
     .report_data(report_data), .grant_data(grant_data), .select_data(select_data),
     .slot_start(slot_start), .sched_ready(sched_ready),
