@@ -57,10 +57,10 @@ Sign-off measures line and branch coverage of the RTL over all runs, and draws m
 ================  ==================  =====  ===================================================================
 figure            result              bar    run
 ================  ==================  =====  ===================================================================
-lines             477 of 477, 100%    90%    `signoff run signoff/xbs.toml --only coverage`, commit c335103
-branches          191 of 191, 100%    90%    same run
-mutants, all      27 of 30, 2 hung    26     `signoff run signoff/xbs.toml --only lock,design,bench,mutants`, commit 9d05fc1
-mutants, control  20 of 20            14     same run
+lines             506 of 506, 100%    90%    whole sign-off run 13, commit be292d8
+branches          207 of 207, 100%    90%    same run
+mutants, all      27 of 30            26     whole sign-off run 13, commit be292d8
+mutants, control  20 of 20, 1 hung    14     same run
 ================  ==================  =====  ===================================================================
 
 Two branches are excluded in signoff/xbs.toml, because one sub-scheduler never takes them: the count-up of the slot counter modulo K, and the unreduced run offset of the sub-scheduler. Without the exclusions these two are the only branches left uncovered.

@@ -127,3 +127,25 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - +1.2
      - none
      - 0
+   * - `12-readies-k1 <12-readies-k1.rst>`_
+     - 9ae5560
+     - 1
+     - the whole flow built by stages, sign-off's checks in three parts, own checks
+     - 119,775
+     - 16,692
+     - -0.7 (sign-off +1.5)
+     - -0.7
+     - +4.9
+     - 1 track at global route, none after detailed routing
+     - 0
+   * - `13-clean-signoff <13-clean-signoff.rst>`_
+     - be292d8
+     - 1
+     - the whole flow from a clean checkout, GDS, whole sign-off and own checks
+     - 119,775
+     - 16,692
+     - -0.7 (sign-off +1.5)
+     - -0.7
+     - +4.9
+     - 1 track at global route, none after detailed routing
+     - 0
