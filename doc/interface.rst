@@ -81,6 +81,38 @@ s_axi_*                   input and output delay 640 ps against reg_clk
 scan_in, scan_out         2,500 ps against clk at 5 ns (half the shift period), 400 ps in `func` and `bist`
 ========================  ====================================================================
 
+Pin order
+~~~~~~~~~
+
+Pins are placed on the south, north and west edges of the die, and the east edge has none. The link-layer neighbor meets the lanes on the south edge, where the pins of each port follow one another from the west in this order:
+
+=====  ======  ===========  ====  ==============================================
+order  field   port         bits  pins of lane p, from the west
+=====  ======  ===========  ====  ==============================================
+1      report  report_data  16    report_data[16p] up to report_data[16p+15]
+2      grant   grant_data   8     grant_data[8p] up to grant_data[8p+7]
+3      select  select_data  6     select_data[6p] up to select_data[6p+5]
+=====  ======  ===========  ====  ==============================================
+
+Port 0 is at the west end and the ports run eastward, with each port's 30 pins in the order of the table and every field running from bit 0 of its lane upward (the lane bits of the Lanes table). East of port 31 come `slot_start` and then `sched_ready`, the last pins of the edge.
+
+The north edge holds the scan pins of chains 0 to 7 from the west, then `test_mode`, `scan_en`, `clk` and `rst_n` in that order in the middle of the edge, and then chains 8 to 15 in the same way. The `scan_in[c]` and `scan_out[c]` of a chain are placed side by side, `scan_in[c]` to the west, above the middle of the c-th sixteenth of the core.
+
+The west edge holds, from the south and in a band above the SRAM rows, `reg_clk`, `reg_rst_n` and then the 106 `s_axi_*` pins. These are sorted as text by their full names, brackets included. The signals therefore come in the order s_axi_araddr, s_axi_arready, s_axi_arvalid, s_axi_awaddr, s_axi_awready, s_axi_awvalid, s_axi_bready, s_axi_bresp, s_axi_bvalid, s_axi_rdata, s_axi_rready, s_axi_rresp, s_axi_rvalid, s_axi_wdata, s_axi_wready, s_axi_wstrb and s_axi_wvalid, and within a bus the bits follow the text order of their numbers, so that s_axi_rdata runs 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9.
+
+West pins are on M4 and M6, alternating from the south end of the edge and starting on M6 with `reg_clk`. South pins alternate from the west end of the edge, starting on M7, and the south and north pins are on these layers:
+
+=====  ==============================================================================================
+layer  pins
+=====  ==============================================================================================
+M7     bit b of every lane field when b is even, `slot_start`, every `scan_in`, `scan_en` and `clk`
+M5     bit b of every lane field when b is odd, `sched_ready`, every `scan_out`, `test_mode` and `rst_n`
+=====  ==============================================================================================
+
+Each pin sits on a track of its layer, so the pitch along an edge is uneven (0.18 um to 0.28 um between the lane pins of the south edge).
+
+A pin-order table for chip integration is written from the final layout by flow/pin_table.tcl. It gives the edge, layer and coordinates of every signal pin, and the port, field and bit of every lane pin. The layout check (tests/check_layout.tcl) holds the layout and that table to the order above.
+
 Registers
 ---------
 

@@ -67,15 +67,17 @@ foreach inst [$block getInsts] {
 }
 expect {$slvt <= $target_slvt_share * $logic} [format "SLVT cells %.1f%% of %d" [expr {100.0 * $slvt / $logic}] $logic]
 
-# pins: sides, layers and the south order
+# pins: sides, layers, south order, pin table
 set edges {}
+set signal_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
+    dict set signal_pins $name 1
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
             set layer [[$box getTechLayer] getName]
         }
     }
@@ -101,21 +103,254 @@ dict for {name place} $edges {
 }
 expect {[llength $wrong] == 0} "every pin on its edge and layers [join [lrange $wrong 0 4] {, }]"
 
-set order {}
-for {set port 0} {$port < $ports_per_row} {incr port} {
-    dict for {field width} $lane_fields {
-        for {set index 0} {$index < $width} {incr index} { lappend order "$field\[[expr {$port * $width + $index}]\]" }
+# body of an rst section
+proc rst_section {lines title} {
+    set adornment {^([-=~^"'`#*+])\1*$}
+    set start -1
+    for {set index 0} {$index < [llength $lines] - 1} {incr index} {
+        set line [string trimright [lindex $lines $index]]
+        set under [string trimright [lindex $lines [expr {$index + 1}]]]
+        set is_title [expr {$line ne "" && ![string is space [string index $line 0]] && [regexp $adornment $under]
+                            && [string length $under] >= [string length $line]}]
+        if {$start < 0} {
+            if {$is_title && $line eq $title} { set start [expr {$index + 2}] }
+        } elseif {$is_title} {
+            return [lrange $lines $start [expr {$index - 1}]]
+        }
+    }
+    if {$start < 0} { error "there is no section \"$title\"" }
+    lrange $lines $start end
+}
+
+# simple tables as {header rows}
+proc rst_tables {lines} {
+    set tables {}
+    foreach line $lines {
+        set line [string trimright $line]
+        if {[regexp {^=+( +=+)*$} $line]} {
+            if {![info exists columns]} {
+                set columns [regexp -all -inline -indices {=+} $line]
+                set borders 1
+                set rows {}
+            } elseif {[incr borders] == 2} {
+                set header [lindex $rows 0]
+                set rows {}
+            } else {
+                lappend tables [list $header $rows]
+                unset columns
+            }
+            continue
+        }
+        if {![info exists columns] || $line eq ""} continue
+
+        set cells {}
+        foreach column $columns next [lrange $columns 1 end] {
+            set last [expr {$next eq "" ? [string length $line] : [lindex $next 0] - 1}]
+            lappend cells [string trim [string range $line [lindex $column 0] $last]]
+        }
+        lappend rows $cells
+    }
+    if {[info exists columns]} { error "a table is not closed" }
+    return $tables
+}
+
+# documented south order
+set interface_doc doc/interface.rst
+if {[info exists ::env(INTERFACE_DOC)] && $::env(INTERFACE_DOC) ne ""} { set interface_doc $::env(INTERFACE_DOC) }
+set documented_place {}
+set failed [catch {
+    set file [open $interface_doc]
+    set interface_lines [split [read $file] \n]
+    close $file
+    set section [rst_section $interface_lines "Pin order"]
+    set tables [rst_tables $section]
+    if {[llength $tables] == 0} { error "the section has no table" }
+
+    # lane fields
+    lassign [lindex $tables 0] header rows
+    foreach column {field port bits} {
+        if {[set column_at($column) [lsearch -exact $header $column]] < 0} { error "its table has no column \"$column\"" }
+    }
+    if {[set column_at(pins) [lsearch -glob $header pins*]] < 0} { error "its table has no column \"pins ...\"" }
+    set fields {}
+    foreach row $rows {
+        lassign [lmap column {field port bits pins} { lindex $row $column_at($column) }] field bus width pins
+        if {![regexp {^[a-z]+$} $field]} { error "\"$field\" is no field name" }
+        if {![string is integer -strict $width] || $width <= 0} { error "field $field has \"$width\" bits" }
+        if {![regexp {^(\w+)\[(\d+)p(?:\+(\d+))?\] (up|down) to (\w+)\[(\d+)p(?:\+(\d+))?\]$} $pins \
+                -> from_bus from_step from_offset direction to_bus to_step to_offset]} {
+            error "field $field: \"$pins\" does not read as PORT\[Wp\] up to PORT\[Wp+W-1\]"
+        }
+        set ends [list [expr {$from_offset eq "" ? 0 : $from_offset}] [expr {$to_offset eq "" ? 0 : $to_offset}]]
+        set ascending [expr {$direction eq "up"}]
+        set wanted_ends [expr {$ascending ? [list 0 [expr {$width - 1}]] : [list [expr {$width - 1}] 0]}]
+        if {$from_bus ne $bus || $to_bus ne $bus || $from_step != $width || $to_step != $width || $ends ne $wanted_ends} {
+            error "field $field: \"$pins\" is not lane p of $bus in $width bits"
+        }
+        lappend fields [list $field $bus $width $ascending]
+    }
+    if {[llength $fields] == 0} { error "its table has no rows" }
+
+    # ports and the pins after them
+    set text [regsub -all {\s+} [join $section " "] " "]
+    if {![regexp {Port 0 is at the west end and the ports run eastward} $text]} {
+        error "no sentence says \"Port 0 is at the west end and the ports run eastward\""
+    }
+    if {![regexp {each port's (\d+) pins} $text -> per_port]} { error "no sentence gives \"each port's N pins\"" }
+    if {![regexp {East of port (\d+) come ([^.]*)\.} $text -> last_port tail_text]} {
+        error "no sentence gives the pins \"East of port N\""
+    }
+    set tail [lmap {- name} [regexp -all -inline {`(\w+)`} $tail_text] { set name }]
+    list $fields [expr {$last_port + 1}] $per_port $tail
+} documented]
+
+if {$failed} {
+    expect 0 "$interface_doc's section Pin order gives the south order: $documented"
+    set documented {}
+} else {
+    lassign $documented fields lanes per_port tail
+    expect 1 [format "%s's section Pin order gives the south order: %d ports of %s, then %s" $interface_doc $lanes \
+        [join [lmap field $fields { format "%s %d bits %s" [lindex $field 0] [lindex $field 2] [expr {[lindex $field 3] ? "up" : "down"}] }] {, }] \
+        [join $tail {, }]]
+
+    # widths from Lanes and Ports
+    set document_faults {}
+    set lane_widths {}
+    set port_widths {}
+    if {[catch {
+        foreach table [rst_tables [rst_section $interface_lines Lanes]] {
+            foreach row [lindex $table 1] {
+                if {[regexp {^(\w+), (\d+) bits$} [lindex $row 0] -> field width]} { dict set lane_widths $field $width }
+            }
+        }
+        foreach table [rst_tables [rst_section $interface_lines Ports]] {
+            lassign $table header rows
+            set width_at [lsearch -exact $header width]
+            if {[lindex $header 0] ne "port" || $width_at < 0} continue
+            foreach row $rows {
+                if {[string is integer -strict [lindex $row $width_at]]} { dict set port_widths [lindex $row 0] [lindex $row $width_at] }
+            }
+        }
+    } message]} {
+        lappend document_faults $message
+        set lane_widths {}
+        set port_widths {}
+    }
+    set sum 0
+    foreach field $fields {
+        lassign $field name bus width
+        incr sum $width
+        if {![dict exists $lane_widths $name]} {
+            lappend document_faults "the Lanes table has no $name lane"
+        } elseif {[dict get $lane_widths $name] != $width} {
+            lappend document_faults "$name has $width bits here and [dict get $lane_widths $name] in the Lanes table"
+        }
+        if {![dict exists $port_widths $bus]} {
+            lappend document_faults "the Ports table has no $bus"
+        } elseif {[dict get $port_widths $bus] != $lanes * $width} {
+            lappend document_faults "$bus is [dict get $port_widths $bus] bits wide in the Ports table, not $lanes x $width"
+        }
+    }
+    if {$sum != $per_port} { lappend document_faults "the fields add up to $sum bits, not each port's $per_port pins" }
+    expect {[llength $document_faults] == 0} "the documented fields agree with the Lanes and Ports tables, $sum bits a port [join [lrange $document_faults 0 4] {, }]"
+
+    # south pins in that order
+    set order {}
+    for {set port 0} {$port < $lanes} {incr port} {
+        foreach field $fields {
+            lassign $field name bus width ascending
+            for {set index 0} {$index < $width} {incr index} {
+                set bit [expr {$ascending ? $index : $width - 1 - $index}]
+                set pin "$bus\[[expr {$port * $width + $bit}]\]"
+                lappend order $pin
+                dict set documented_place $pin [list $port $name $bit]
+            }
+        }
+    }
+    lappend order {*}$tail
+    set misplaced {}
+    set last -1
+    foreach name $order {
+        if {![dict exists $edges $name] || [lindex [dict get $edges $name] 0] ne "south"} {
+            lappend misplaced "$name not on the south edge"
+            continue
+        }
+        set x [lindex [dict get $edges $name] 2]
+        if {$x <= $last} { lappend misplaced $name }
+        set last $x
+    }
+    dict for {name place} $edges {
+        if {[lindex $place 0] eq "south" && $name ni $order} { lappend misplaced "$name on the south edge" }
+    }
+    expect {[llength $misplaced] == 0} "[llength $order] south pins in the documented order from the west [join [lrange $misplaced 0 4] {, }]"
+}
+
+# pin-order table, when given
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    set table_path $::env(PIN_TABLE)
+    set table_header pin,side,layer,x_um,y_um,port,field,bit
+    if {[catch {open $table_path} file]} {
+        expect 0 "pin table $table_path can be read: $file"
+    } else {
+        set table_lines [split [string trimright [read $file] \n] \n]
+        close $file
+        expect {[lindex $table_lines 0] eq $table_header} "pin table $table_path begins with the header $table_header"
+
+        # one row a signal pin
+        set table {}
+        set sequence {}
+        set faults {}
+        foreach line [lrange $table_lines 1 end] {
+            set cells [split $line ,]
+            if {[llength $cells] != 8 || ![string is double -strict [lindex $cells 3]] || ![string is double -strict [lindex $cells 4]]} {
+                lappend faults "row \"$line\" does not parse"
+            } elseif {[dict exists $table [lindex $cells 0]]} {
+                lappend faults "[lindex $cells 0] has two rows"
+            } else {
+                dict set table [lindex $cells 0] [lrange $cells 1 end]
+                lappend sequence [lindex $cells 0]
+            }
+        }
+        foreach name [dict keys $signal_pins] { if {![dict exists $table $name]} { lappend faults "$name has no row" } }
+        foreach name $sequence { if {![dict exists $signal_pins $name]} { lappend faults "$name is no signal pin of the layout" } }
+        expect {[llength $faults] == 0} "pin table has one row for each of the [dict size $signal_pins] signal pins [join [lrange $faults 0 4] {, }]"
+
+        # places and lane numbers
+        set differing {}
+        set misnumbered {}
+        foreach name $sequence {
+            if {![dict exists $edges $name]} continue
+            lassign [dict get $table $name] side layer x_um y_um port field bit
+            lassign [dict get $edges $name] real_side real_layer x y
+            if {$side ne $real_side || $layer ne $real_layer || abs($x_um - [um $x]) > 0.000999 || abs($y_um - [um $y]) > 0.000999} {
+                lappend differing [format "%s at %s %s %s %s, in the layout %s %s %.3f %.3f" $name $side $layer $x_um $y_um \
+                    $real_side $real_layer [um $x] [um $y]]
+            }
+            set wanted [expr {[dict exists $documented_place $name] ? [dict get $documented_place $name] : [list {} {} {}]}]
+            if {[list $port $field $bit] ne $wanted} { lappend misnumbered "$name as $port/$field/$bit, documented [join $wanted /]" }
+        }
+        expect {[llength $differing] == 0} "pin table rows on the layout's edges and layers, at its coordinates to 1 nm [join [lrange $differing 0 4] {, }]"
+        if {$documented ne ""} {
+            expect {[llength $misnumbered] == 0} "pin table ports, fields and bits as the documented order gives them [join [lrange $misnumbered 0 4] {, }]"
+        }
+
+        # edge by edge order
+        set edge_rank {south 0 north 1 west 2 east 3}
+        set unordered {}
+        set previous {}
+        foreach name $sequence {
+            if {![dict exists $edges $name]} continue
+            lassign [dict get $edges $name] side layer x y
+            set key [list [dict get $edge_rank $side] [expr {$side in {south north} ? $x : $y}]]
+            if {$previous ne "" && ([lindex $key 0] < [lindex $previous 0]
+                                    || ([lindex $key 0] == [lindex $previous 0] && [lindex $key 1] <= [lindex $previous 1]))} {
+                lappend unordered $name
+            }
+            set previous $key
+        }
+        expect {[llength $unordered] == 0} "pin table rows edge by edge, south and north from the west, west from the south [join [lrange $unordered 0 4] {, }]"
     }
 }
-lappend order slot_start sched_ready
-set misplaced {}
-set last -1
-foreach name $order {
-    set x [lindex [dict get $edges $name] 2]
-    if {$x <= $last} { lappend misplaced $name }
-    set last $x
-}
-expect {[llength $misplaced] == 0} "south pins in lane order from the west [join [lrange $misplaced 0 4] {, }]"
 
 # macros: facing pairs, orientation, channels, grid
 expect {[llength $macros] == $sram_count} "[llength $macros] SRAMs"
