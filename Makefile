@@ -34,7 +34,9 @@ $(eval $(call stamp_rule,groute,$(RESULTS)/cts.stamp flow/route.tcl flow/setting
 $(eval $(call stamp_rule,route,$(RESULTS)/groute.stamp flow/droute.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,eco,$(RESULTS)/route.stamp flow/eco.tcl flow/settings.tcl tools/layout_hooks.tcl))
 $(eval $(call stamp_rule,eco2,$(RESULTS)/eco.stamp flow/extract_open.tcl flow/eco2.tcl flow/settings.tcl tools/layout_hooks.tcl))
-$(eval $(call stamp_rule,final,$(RESULTS)/eco2.stamp flow/finish.tcl flow/model.tcl flow/gds.py flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,final,$(RESULTS)/eco2.stamp flow/finish.tcl flow/settings.tcl tools/layout_hooks.tcl))
+$(eval $(call stamp_rule,views,$(RESULTS)/final.stamp flow/extract_open.tcl flow/model.tcl flow/model_check.tcl flow/model_views.py \
+	flow/gds.py flow/pin_table.tcl flow/memories.tcl tests/scan_description.tcl flow/settings.tcl tools/layout_hooks.tcl))
 
 # synthesis
 synth: $(RESULTS)/synth.v
@@ -99,13 +101,63 @@ $(RESULTS)/reports/eco2_open_summary.txt: $(RESULTS)/eco2.stamp flow/timing_open
 	@$(call timed,extract eco2,$(call extract_open,eco2,$(RESULTS)/extract_eco2.log),$(RESULTS)/extract_eco2.log)
 	@$(call timed,timing eco2,$(call timing_open,eco2,$(RESULTS)/timing_eco2.log),$(RESULTS)/timing_eco2.log)
 
-views: $(RESULTS)/final.odb $(RESULTS)/final.gds $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib
+# the final layout, and the views that the level above takes, in one hand-off folder
+HANDOFF := $(RESULTS)/handoff
+KIT_CORNERS := SS TT FF
+view_corner_SS := slow
+view_corner_TT := typical
+view_corner_FF := fast
+VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef _pins.csv _memories.csv .scan $(KIT_CORNERS:%=_%.lib) $(KIT_CORNERS:%=_%.spef)) \
+	$(KIT_CORNERS:%=$(HANDOFF)/model_check_%.txt)
+views: $(VIEWS)
+	@cd $(HANDOFF) && sha256sum $$(ls | grep -v "^manifest") > manifest.txt
+	@echo "views: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF)"
+
 $(RESULTS)/final.odb: $(RESULTS)/final.stamp | $(RESULTS)/eco2.odb
 	@$(call timed,finish,$(call layout,finish,$(RESULTS)/finish.log),$(RESULTS)/finish.log)
-$(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/final.stamp | $(RESULTS)/final.odb
-	@$(call timed,model $*,MODEL_CORNER=$* $(call layout,model,$(RESULTS)/model_$*.log),$(RESULTS)/model_$*.log)
-$(RESULTS)/final.gds: $(RESULTS)/final.stamp | $(RESULTS)/final.odb
+$(RESULTS)/final.gds: $(RESULTS)/views.stamp | $(RESULTS)/final.odb
 	@$(call timed,gds,$(PYTHON_EXE) flow/gds.py $(RESULTS)/final.def $@ > $(RESULTS)/gds.log 2>&1,$(RESULTS)/gds.log)
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds
+	cp $< $@
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.odb
+	cp $(RESULTS)/final.v $@
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/final.odb
+	@test -f $@
+
+# tables of the pins and of the SRAMs with their collars, and the scan chains traced in the final layout;
+# the pins do not move after placement, so the layout check holds the table against the placed layout
+$(HANDOFF)/$(DESIGN)_pins.csv: $(RESULTS)/views.stamp | $(RESULTS)/final.odb
+	@PIN_TABLE=$@.new $(call layout,pin_table,$(RESULTS)/pin_table.log) || { tail -20 $(RESULTS)/pin_table.log; exit 1; }
+	@LAYOUT_DEF=$(RESULTS)/place.def PIN_TABLE=$@.new openroad -no_splash -exit tests/check_layout.tcl > $(RESULTS)/pin_check.log 2>&1 \
+		|| { grep "FAIL\|rror" $(RESULTS)/pin_check.log; exit 1; }
+	@grep "pin table" $(RESULTS)/pin_check.log
+	@mv $@.new $@
+$(HANDOFF)/$(DESIGN)_memories.csv: $(RESULTS)/views.stamp | $(RESULTS)/final.odb
+	@MEMORY_TABLE=$@ $(call layout,memories,$(RESULTS)/memories.log) || { tail -20 $(RESULTS)/memories.log; exit 1; }
+$(HANDOFF)/$(DESIGN).scan: $(RESULTS)/views.stamp | $(RESULTS)/final.odb
+	@LAYOUT_DEF=$(RESULTS)/final.def SCAN_DESCRIPTION=$@ openroad -no_splash -exit tests/scan_description.tcl \
+		> $(RESULTS)/scan_final.log 2>&1 || { grep "rror" $(RESULTS)/scan_final.log; rm -f $@; exit 1; }
+
+# Parasitics from OpenROAD's extractor, which sign-off uses. The kit has one set of extraction rules, so
+# every corner gets the same file.
+$(RESULTS)/final_open.spef: $(RESULTS)/views.stamp | $(RESULTS)/final.odb
+	@$(call timed,extract final,$(call extract_open,final,$(RESULTS)/extract_final.log),$(RESULTS)/extract_final.log)
+$(HANDOFF)/$(DESIGN)_%.spef: $(RESULTS)/final_open.spef
+	cp $< $@
+
+# timing model of each corner in a session of its own, and the model under a top of the block's own ports
+# against the block's timing at the same corner; a model that lost a port must fail the comparison
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef
+	@$(call timed,model $*,MODEL_CORNER=$(view_corner_$*) $(call layout,model,$(RESULTS)/model_$*.log),$(RESULTS)/model_$*.log)
+$(HANDOFF)/model_check_%.txt: $(HANDOFF)/$(DESIGN)_%.lib flow/model_views.py
+	@cd $(RESULTS)/reports && python3 $(CURDIR)/flow/model_views.py prepare $(DESIGN) ports_$*_block.tsv ports_$*.sdc \
+		ports_$*_clocks.tsv view_$*.v view_$*.sdc
+	@$(call timed,model check $*,MODEL_CORNER=$(view_corner_$*) $(call layout,model_check,$(RESULTS)/model_check_$*.log),$(RESULTS)/model_check_$*.log)
+	@cd $(RESULTS)/reports && python3 $(CURDIR)/flow/model_views.py compare $* ports_$*_block.tsv ports_$*_model.tsv $(abspath $@).new
+	@cd $(RESULTS)/reports && head -n -1 ports_$*_model.tsv > ports_$*_case.tsv && \
+		! python3 $(CURDIR)/flow/model_views.py compare $* ports_$*_block.tsv ports_$*_case.tsv case_$*.txt > case_$*.log 2>&1 && \
+		echo "a model that lost a port: $$(tail -1 case_$*.log)"
+	@mv $@.new $@
 
 # skew and insertion of both clock trees at each corner; each case in tests/cases/skew must fail it
 SKEW_DEF ?= $(RESULTS)/cts.def
@@ -147,6 +199,12 @@ $(RESULTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 \
 		|| { tail -20 $(RESULTS)/picture.log; exit 1; }
 	convert $(RESULTS)/$*_large.png -resize 800x $@
+
+# the final layout with its units in colour, for the README
+units: $(RESULTS)/units.png
+$(RESULTS)/units.png: $(RESULTS)/final.odb flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py $(RESULTS)/final.def $(RESULTS)/final.v $@ > $(RESULTS)/units.log 2>&1 \
+		|| { tail -5 $(RESULTS)/units.log; exit 1; }
 
 # the placed netlist, and the final one that the finishing stage writes
 $(RESULTS)/place.v: $(RESULTS)/place.odb flow/netlist.tcl
@@ -234,7 +292,7 @@ clean:
 	rm -rf $(RESULTS)
 
 FORCE:
-.PHONY: all synth floorplan place cts groute route eco eco2 views skew skew-cases early check check-cases picture equivalence route-check route-check-cases equivalence-final equivalence-final-cases equivalence-link ci signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco eco2 views units skew skew-cases early check check-cases picture equivalence route-check route-check-cases equivalence-final equivalence-final-cases equivalence-link ci signoff clean FORCE
 
 -include tb/tb.mk
 -include tests/tests.mk

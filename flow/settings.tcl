@@ -3,6 +3,7 @@ set design xbs
 # a second build folder can be given in RESULTS
 set results build/$design
 if {[info exists ::env(RESULTS)] && $::env(RESULTS) ne ""} { set results $::env(RESULTS) }
+set handoff $results/handoff
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap flavor {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
@@ -14,6 +15,7 @@ set site asap7sc7p5t
 # modes and corners
 set timed_modes {func bist}
 set corners {slow SS fast FF}
+set view_corners {slow SS typical TT fast FF}
 
 # floorplan
 # every flop is counted as its scan twin, and each SRAM input as five delay cells of hold padding
