@@ -235,7 +235,7 @@ die                                                224.532 x 140.940 um (31,646 
 SRAM channel, (W - 97.3 - margins) / 8             15.64 um
 =================================================  ===================================
 
-The data flow runs from the south edge upward and back. The south band holds the pins, the 32 ingest and commit lanes, each under its own port, and the SRAMs in two rows of 16. Ports 4g to 4g + 3 (g = 0 to 7) are served by one facing pair of SRAMs in each row. A facing pair has one SRAM mirrored so that their pins, all on one edge, face a shared channel, and pairs stand back to back. A row of 16 takes 97.3 um of macro width, so the channel width is (W - 97.3 - margins) / 8. The channel carries the pin escapes, the collar multiplexers and the hold padding only. The weight matrix and the sub-schedulers fill the rest of the core, with column o above output port o and row i at its own height, so that a grant arbiter runs up its column and an accept arbiter along its row. The register block and the BIST controller sit at the west edge beside the AXI pins.
+The data flow runs from the south edge upward and back. The south band holds the pins, the 32 ingest and commit lanes, each under its own port, and the SRAMs in two rows of 16. Ports 4g to 4g + 3 (g = 0 to 7) are served by one facing pair of SRAMs in each row. A facing pair has one SRAM mirrored so that their pins, all on one edge, face a shared channel, and pairs stand back to back. A row of 16 takes 97.3 um of macro width, so the channel width is (W - 97.3 - margins) / 8. The channel carries the pin escapes, the collar multiplexers and the hold padding only. The weight matrix and the sub-schedulers fill the rest of the core, with column o above output port o and row i at its own height, so that a grant arbiter runs up its column and an accept arbiter along its row. The register block sits at the west edge beside the AXI pins. The BIST controller has no placement constraint, and the placer puts it above the east end of the SRAM rows, where its 102 cells met timing in run 12.
 
 The power grid has M1 and M2 rails, sparse M5 and M6 straps (10.8 um pitch) to carry the rails up, an M7 mesh at 21.6 um, and M8 and M9 straps at 5.4 um. Signals route on M2 to M7, so M8 and M9 can be dense. Static IR drop is held to 2.5% per rail with 0.9 mW in each SRAM on top of its own clock power.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. From run 07 on, extraction counts the kit's via resistances and the fast corner reads its own parasitics, which makes routed figures worse than before by a few picoseconds. DRC is the count of the router's own check. runs/signoff.csv holds the figures that the sign-off command wrote with `--record` for the latest whole sign-off run, now run 11's, against which a later whole run compares its own. Area is the standard-cell and SRAM area of the synthesized netlist.
+Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. From run 07 on, extraction counts the kit's via resistances and the fast corner reads its own parasitics, which makes routed figures worse than before by a few picoseconds. DRC is the count of the router's own check. runs/signoff.csv holds the figures that the sign-off command wrote with `--record` for the latest whole sign-off run, now run 13's, against which a later whole run compares its own. Area is the standard-cell and SRAM area of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,25 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - +4.9
      - 1 track at global route, none after detailed routing
      - 0
+   * - `14-views <14-views.rst>`_
+     - 3e5d365
+     - 1
+     - the whole flow from an empty build folder, then the hand-off views
+     - 119,775
+     - 16,692
+     - -0.7
+     - -0.7
+     - +4.9
+     - 1 track at global route, none after detailed routing
+     - 0
+
+Known weaknesses of the flow
+----------------------------
+
+The block's own limitations, as the chip sees them, are listed in the integration notes. These concern how the layout is made.
+
+- The flow's own timer reads setup 2.2 ps worse than sign-off on the same layout and parasitics (-0.7 ps against +1.5 ps, run 12), so the slack gate of `make ci` allows 3 ps.
+- The place and route tool's own extraction reads hold on the register port's scan inputs up to 11 ps better than OpenROAD's extractor, which sign-off uses (run 10). Only the second repair reads OpenROAD's parasitics, and it adds 531 hold buffers (run 12).
+- `scan_en` is a constant in every mode, and the flow's timer gives a constant net no slew. Only the second repair, which frees it from its case, sees slew on the scan enable's tree (run 10).
+- The tree builder balanced gated and ungated sinks identically with a skew bound of 15 ps and no useful skew as with its settings of record, so the 45 to 55 ps between the request and accept stages' launch and capture registers stayed (run 12).
+- The clock trees were balanced with both clock pins driven by the constraints' BUFx4, which delays `clk` about 28 ps more than `reg_clk` at SS. The integration notes give the window of arrival that the chip must hold instead.
