@@ -108,7 +108,7 @@ view_corner_SS := slow
 view_corner_TT := typical
 view_corner_FF := fast
 VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef _pins.csv _memories.csv .scan $(KIT_CORNERS:%=_%.lib) $(KIT_CORNERS:%=_%.spef)) \
-	$(KIT_CORNERS:%=$(HANDOFF)/model_check_%.txt)
+	$(KIT_CORNERS:%=$(HANDOFF)/model_check_%.txt) $(addprefix $(HANDOFF)/,interface.rst integration.rst scan.rst bist.rst)
 views: $(VIEWS)
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v "^manifest") > manifest.txt
 	@echo "views: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF)"
@@ -123,6 +123,8 @@ $(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.odb
 	cp $(RESULTS)/final.v $@
 $(HANDOFF)/$(DESIGN).lef: $(RESULTS)/final.odb
 	@test -f $@
+$(HANDOFF)/%.rst: doc/%.rst | $(RESULTS)/final.odb
+	cp $< $@
 
 # tables of the pins and of the SRAMs with their collars, and the scan chains traced in the final layout;
 # the pins do not move after placement, so the layout check holds the table against the placed layout

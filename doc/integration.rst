@@ -24,6 +24,7 @@ xbs_pins.csv                  pin order, with each pin's edge, layer, x and y, l
 xbs_memories.csv              SRAMs with their origin, orientation, collar and BIST_FAIL bit
 xbs.scan                      scan chains traced in the final layout
 model_check_SS.txt, _TT, _FF  the timing model against the block's own timing at its ports
+interface.rst and three more  the interface, these notes, and the scan and BIST descriptions
 manifest.txt                  SHA-256 of every other file
 ============================  ====================================================================================
 
