@@ -108,7 +108,7 @@ view_corner_SS := slow
 view_corner_TT := typical
 view_corner_FF := fast
 VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef _pins.csv _memories.csv .scan $(KIT_CORNERS:%=_%.lib) $(KIT_CORNERS:%=_%.spef)) \
-	$(KIT_CORNERS:%=$(HANDOFF)/model_check_%.txt) $(addprefix $(HANDOFF)/,interface.rst integration.rst scan.rst bist.rst)
+	$(KIT_CORNERS:%=$(HANDOFF)/model_check_%.txt) $(KIT_CORNERS:%=$(HANDOFF)/$(DESIGN)_model_%.sdc) $(addprefix $(HANDOFF)/,interface.rst integration.rst scan.rst bist.rst)
 views: $(VIEWS)
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v "^manifest") > manifest.txt
 	@echo "views: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF)"
@@ -160,6 +160,8 @@ $(HANDOFF)/model_check_%.txt: $(HANDOFF)/$(DESIGN)_%.lib flow/model_views.py
 		! python3 $(CURDIR)/flow/model_views.py compare $* ports_$*_block.tsv ports_$*_case.tsv case_$*.txt > case_$*.log 2>&1 && \
 		echo "a model that lost a port: $$(tail -1 case_$*.log)"
 	@mv $@.new $@
+$(HANDOFF)/$(DESIGN)_model_%.sdc: $(HANDOFF)/model_check_%.txt
+	cp $(RESULTS)/reports/view_$*.sdc $@
 
 # skew and insertion of both clock trees at each corner; each case in tests/cases/skew must fail it
 SKEW_DEF ?= $(RESULTS)/cts.def

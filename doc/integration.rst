@@ -20,6 +20,7 @@ xbs.lef                       abstract with pins on their edges and layers, M1 t
 xbs_SS.lib, _TT, _FF          timing model of the `func` mode at each corner, each written in its own session
 xbs_SS.spef, _TT, _FF         parasitics of the final layout for each corner
 xbs_func.sdc and three more   constraints of `func`, `bist`, `shift` and `capture`, as sign-off reads them
+xbs_model_SS.sdc, _TT, _FF    the `func` constraints of the ports as a top reads them around the model at each corner
 xbs_pins.csv                  pin order, with each pin's edge, layer, x and y, lane and field
 xbs_memories.csv              SRAMs with their origin, orientation, collar and BIST_FAIL bit
 xbs.scan                      scan chains traced in the final layout
@@ -127,7 +128,7 @@ memories table    flow/memories.tcl                                             
 scan description  tests/scan_description.tcl on the final layout                   on run 14 byte for byte the placed layout's, which `make scan-check` shifts
 ================  ===============================================================  =============================================================
 
-The models were checked by timing each of them under a top of the block's own ports, with propagated clocks, the top's 5% derate and the block's budgets moved by its clock arrival, and comparing every port's setup and hold slack with the block's own timing at the same corner. A model that loses a port fails the comparison. On run 14 the differences were:
+The models were checked by timing each of them under a top of the block's own ports with xbs_model_SS.sdc and the others, which have propagated clocks, the top's 5% derate and the block's budgets moved by its clock arrival at that corner, and comparing every port's setup and hold slack with the block's own timing at the same corner. A model that loses a port fails the comparison. On run 14 the differences were:
 
 ======  ==============================================================  ======================================
 corner  model slack above the block's (optimistic)                      model slack below the block's
