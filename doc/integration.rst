@@ -3,7 +3,7 @@ Oolite-XBS integration notes
 
 `xbs` is one flat hard block of 224.532 x 140.940 um in ASAP7, with 32 SRAMs inside, that the chip places once. It runs on two synchronous clocks, `clk` at 1.25 GHz and `reg_clk` at 625 MHz, has its 960 lane pins on the south edge in the link-layer neighbor's order, the register port on the west edge and the test pins on the north edge, and connects to the chip's power mesh on M9. Its behaviour at the ports and registers is given in the Oolite-XBS interface, its scan chains in Oolite-XBS scan, and its BIST in Oolite-XBS BIST.
 
-Every figure below names the run that gave it. Run 14 (runs/14-views.rst) rebuilt the layout of record of run 12 exactly and wrote these views from it.
+Every figure below names the run that gave it. Run 14 (runs/14-views.rst) rebuilt the layout of record of run 12 exactly and wrote these views from it, and run 15, the release run (runs/15-release.rst), rebuilt both again from a clean checkout of the release commit and signed them off.
 
 Views
 -----
@@ -78,14 +78,14 @@ scan_en            0 in mission  1 shifts the 16 chains, and also opens every cl
 scan_in, scan_out  16 each       chains of 862 or 863 flip-flops, inverting at each stage
 =================  ============  ===================================================================
 
-The four constraint sets are `func` and `bist` at 1.25 GHz, and `shift` and `capture` at 200 MHz. The timing models are written in `func`. The `bist` set differs from it only in the collar select, and sign-off times `bist` at the ports with the same budgets (run 13 sign-off). BIST runs from the register port and needs no test pin (Oolite-XBS BIST).
+The four constraint sets are `func` and `bist` at 1.25 GHz, and `shift` and `capture` at 200 MHz. The timing models are written in `func`. The `bist` set differs from it only in the collar select, and sign-off times `bist` at the ports with the same budgets (run 15 sign-off). BIST runs from the register port and needs no test pin (Oolite-XBS BIST).
 
 Power
 -----
 
 The block has its own grid up to M9: rails on M1 and M2, straps on M5 and M6 at 10.8 um, M7 at 21.6 um, and M8 and M9 straps 1.6 um wide at a 5.4 um pitch (flow/pdn.tcl). The LEF gives VDD and VSS as the M9 straps, which run the whole height of the block, and obstructs M1 to M8 over the whole area. The top's M9 mesh meets the block on these pins, so its straps over the block must have the same pitch and offset, and its M8 stops at the block's edge.
 
-The block's own static drop is 1.69% on VDD and 0.89% on VSS, fed at its M9 pins, at the workload's 164.2 mW with 0.9 mW added for each SRAM (run 13 sign-off). The drops of the levels add, so the top's mesh may drop at most 0.81% of the supply on VDD (5.1 mV at 0.63 V) and 1.61% on VSS (10.1 mV) on the way to the block's pins.
+The block's own static drop is 1.69% on VDD (11.8 mV of the 0.7 V supply) and 0.89% on VSS (6.2 mV), fed at its M9 pins, at the workload's 164.2 mW with 0.9 mW added for each SRAM (run 15 sign-off). The drops of the levels add, so the top's mesh may drop at most 0.81% on VDD (5.7 mV) and 1.61% on VSS (11.3 mV) on the way to the block's pins.
 
 Ports and budgets
 -----------------
@@ -117,11 +117,11 @@ How the views were made and checked
 ================  ===============================================================  =============================================================
 view              made by                                                          checked by
 ================  ===============================================================  =============================================================
-GDS               flow/gds.py, the final DEF merged with the kit's cell layouts    sign-off's DRC and LVS (run 13)
+GDS               flow/gds.py, the final DEF merged with the kit's cell layouts    sign-off's DRC and LVS (run 15)
 netlists          flow/finish.tcl                                                  equivalence with the RTL through the placed netlist
 LEF               flow/finish.tcl, OpenROAD's abstract writer                      not checked by the project or by sign-off
 timing models     flow/model.tcl, one corner a session, from constraints/view.sdc  flow/model_check.tcl and flow/model_views.py
-SPEF              OpenROAD's extractor, as sign-off                                sign-off's parasitics check (run 13)
+SPEF              OpenROAD's extractor, as sign-off                                sign-off's parasitics check (run 15)
 SDC               flow/finish.tcl, each mode as sign-off reads it                  sign-off's sdc and constrained checks
 pin table         flow/pin_table.tcl                                               the layout check, against the interface document
 memories table    flow/memories.tcl                                                32 SRAMs or the stage fails
@@ -143,7 +143,7 @@ The top should keep 5 ps of margin at the report and register inputs for the opt
 Known limitations
 -----------------
 
-- The block signs off with 1.5 ps of setup slack at SS (run 13 sign-off). The flow's own timer reads the same layout 2.2 ps worse, and the model's minimum period of `clk` at SS is 800.8 ps for the same reason. A top that checks minimum period from the model will report 0.8 ps there.
+- The block signs off with 1.5 ps of setup slack at SS (run 15 sign-off). The flow's own timer reads the same layout 2.2 ps worse, and the model's minimum period of `clk` at SS is 800.8 ps for the same reason. A top that checks minimum period from the model will report 0.8 ps there.
 - The relative arrival of the two clocks at the pins is bounded as given under Clocks. The model holds no register path inside the block, so the top's timer cannot see a miss there. The window must be held by the top's clock constraints.
 - The tree clocks the capture registers of the request and accept stages, behind clock gates, 45 to 55 ps ahead of their launch registers at SS (run 12). A tree with a tighter skew limit and no useful skew came out the same.
 - The SRAMs have a typical view only. They are timed with it at every corner, with twice the cells' derate, so every figure that rests on an SRAM path is an estimate.

@@ -4,7 +4,7 @@ Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-
 
 ![Units of the final layout](runs/units-12.png)
 
-This is release 1.0. The layout of record is run 12's, which every later run has rebuilt byte for byte. `make signoff` from a clean checkout ended `SIGNOFF PASS` on it in run 13, and the block is signed off. The figures below are from that run unless another run is named, and run 14 wrote the hand-off views.
+This is release 1.0, commit 5222319 (tag `v1.0`). `make signoff` from a clean checkout of it ended `SIGNOFF PASS` (run 15), and `signoff run signoff/xbs.toml --release` on the same build ended `SIGNOFF PASS` with nothing open, and the block is signed off. The figures below are from run 15, which rebuilt the layout of record of run 12 byte for byte. The hand-off views are built by `make views` and described in the integration notes.
 
 | target | required | measured |
 |---|---|---|
@@ -14,17 +14,17 @@ This is release 1.0. The layout of record is run 12's, which every later run has
 | modes | functional, scan shift, BIST | `func`, `bist`, `shift` and `capture`, each timed at SS, TT and FF |
 | throughput | one matching per slot | 1.000 matchings per slot, 28.65 pairs (testbench run `workload`) |
 | latencies | 4 cycles an iteration, 6 to the ports | 4 and 6, asserted in the RTL and checked against the model |
-| BIST | 32 SRAMs within 2,000 cycles | 642 cycles; testbench run `bist_pass` passes all 32 SRAMs and reads the result over the register port, on the RTL (sign-off's bench) and on the final netlist (sign-off's gatesim) |
+| BIST | 32 SRAMs within 2,000 cycles | 642 cycles; testbench run `bist_pass` passes all 32 SRAMs and reads the result over the register port, on the RTL (sign-off's bench) and on the final netlist (sign-off's gatesim), run 15 |
 | cells | about 82,000 (estimate) | 119,775 synthesized at one sub-scheduler |
 | outline | 1.6:1, 60% at RTL freeze | 224.532 x 140.940 um, 65.3% placed |
 | SLVT | at most 28% of cells | 25.7% |
 | scan | 16 chains within 10% | 16 chains of 862 or 863 flip-flops, each shifted whole in simulation |
-| port budgets | 360, 320, 440 and 640 ps | met, every port register within 8.8 ps of the mean clock arrival |
+| port budgets | 360, 320, 440 and 640 ps | met, every port register within 8.8 ps (`clk`) and 9.4 ps (`reg_clk`) of its tree's mean arrival at SS |
 | layers | signals M1 to M7, pins M4 to M7 | met, no signal wire on M8 or M9 |
 | DRC and LVS | no error class beyond a stock block's | pass, SRAMs as black boxes |
-| static IR drop | 2.5% per rail with 0.9 mW per SRAM | 1.69% on VDD, 0.89% on VSS |
+| static IR drop | 2.5% per rail with 0.9 mW per SRAM | 1.69% on VDD, 0.89% on VSS, at 164.2 mW |
 
-The documents are in doc/: the specification, the interface, scan, BIST, verification, the design review, and the integration notes, which describe the hand-off views and list the known limitations. The runs are recorded in runs/.
+The documents are in doc/: the specification, the interface, scan, BIST, verification, the design review, and the integration notes, which describe the hand-off views and list the known limitations. The release notes are in doc/ too, and the runs are recorded in runs/.
 
 ## Building
 
