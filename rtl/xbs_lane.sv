@@ -1,6 +1,7 @@
 module xbs_lane (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        core_reset,
   input  logic        clear,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] phase,
@@ -155,9 +156,36 @@ module xbs_lane (
   logic [45:0] ingest_word;
   logic [45:0] commit_word;
 
+  // The stamp written into the word leaves a register of the lane's own, beside its SRAM, rather
+  // than the slot counter, which fans out across the die. It takes the next slot number at the
+  // edge that ends phase 8, so it holds next_slot through the commit write of phase 9, and the
+  // slot number itself from the slot counter's step at the end of phase 11 until the next load,
+  // through the ingest write of phase 2.
+  logic [15:0] stamp_slot;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stamp_slot <= '0;
+    end else if (phase[8]) begin
+      stamp_slot <= next_slot;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the stamp register follows the slot counter: next_slot from phase 9 to phase 11, slot otherwise
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
+    stamp_slot == (phase[9] | phase[10] | phase[11] ? next_slot : slot));
+`endif
+
   assign restamp = ingest_keep & ~armed[ingest_output];
-  assign ingest_word = {word[45:30], restamp ? slot : word[29:14], ingest_report[9:0], ingest_weight};
-  assign commit_word = {word[45:30] + 16'd1, next_slot, word[13:4], 4'd0};
+  assign ingest_word = {word[45:30], restamp ? stamp_slot : word[29:14], ingest_report[9:0], ingest_weight};
+  assign commit_word = {word[45:30] + 16'd1, stamp_slot, word[13:4], 4'd0};
 
   assign head_length = sram_rdata[9:4] == 6'd0 ? 6'd1 : sram_rdata[9:4];
 

@@ -363,6 +363,7 @@ module xbs_sched #(
     xbs_lane u_lane (
       .clk            (clk),
       .scan_en        (scan_en),
+      .core_reset     (core_reset),
       .clear          (matrix_clear),
       .phase          (phase),
       .ready          (sched_ready),
