@@ -127,12 +127,13 @@ $(HANDOFF)/%.rst: doc/%.rst | $(RESULTS)/final.odb
 	cp $< $@
 
 # tables of the pins and of the SRAMs with their collars, and the scan chains traced in the final layout;
-# the pins do not move after placement, so the layout check holds the table against the placed layout
-$(HANDOFF)/$(DESIGN)_pins.csv: $(RESULTS)/views.stamp | $(RESULTS)/final.odb
+# the pins do not move after placement, so the layout check holds the table and the abstract against the placed layout
+$(HANDOFF)/$(DESIGN)_pins.csv: $(RESULTS)/views.stamp $(HANDOFF)/$(DESIGN).lef | $(RESULTS)/final.odb
 	@PIN_TABLE=$@.new $(call layout,pin_table,$(RESULTS)/pin_table.log) || { tail -20 $(RESULTS)/pin_table.log; exit 1; }
-	@LAYOUT_DEF=$(RESULTS)/place.def PIN_TABLE=$@.new openroad -no_splash -exit tests/check_layout.tcl > $(RESULTS)/pin_check.log 2>&1 \
+	@LAYOUT_DEF=$(RESULTS)/place.def PIN_TABLE=$@.new ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef \
+		openroad -no_splash -exit tests/check_layout.tcl > $(RESULTS)/pin_check.log 2>&1 \
 		|| { grep "FAIL\|rror" $(RESULTS)/pin_check.log; exit 1; }
-	@grep "pin table" $(RESULTS)/pin_check.log
+	@grep "pin table\|abstract" $(RESULTS)/pin_check.log
 	@mv $@.new $@
 $(HANDOFF)/$(DESIGN)_memories.csv: $(RESULTS)/views.stamp | $(RESULTS)/final.odb
 	@MEMORY_TABLE=$@ $(call layout,memories,$(RESULTS)/memories.log) || { tail -20 $(RESULTS)/memories.log; exit 1; }

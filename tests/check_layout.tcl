@@ -352,6 +352,169 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     }
 }
 
+# abstract, when given
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+    set abstract_path $::env(ABSTRACT_LEF)
+    if {[catch {open $abstract_path} file]} {
+        expect 0 "abstract $abstract_path can be read: $file"
+    } else {
+        set abstract_lines [split [read $file] \n]
+        close $file
+
+        # macro, pins and port shapes
+        set number {-?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?}
+        set macro_names {}
+        set macro_size {}
+        set abstract_pins {}
+        set syntax {}
+        set context library
+        set line_number 0
+        foreach line $abstract_lines {
+            incr line_number
+            set text [join [regexp -all -inline {\S+} [regsub {#.*} $line {}]] " "]
+            if {$text eq ""} continue
+            set parsed 1
+            switch -- $context {
+                library {
+                    if {[regexp {^MACRO (\S+)$} $text -> macro_name]} {
+                        lappend macro_names $macro_name
+                        set context MACRO
+                    } elseif {[regexp {^(\w+)$} $text -> group]} {
+                        set context group
+                    } elseif {$text ne "END LIBRARY" && ![string match "* ;" $text]} {
+                        set parsed 0
+                    }
+                }
+                group {
+                    if {$text eq "END $group"} { set context library }
+                }
+                MACRO {
+                    if {[regexp {^SIZE } $text]} {
+                        set parsed [regexp "^SIZE ($number) BY ($number) ;$" $text -> width height]
+                        if {$parsed} { set macro_size [list $width $height] }
+                    } elseif {[regexp {^PIN (\S+)$} $text -> pin_text]} {
+                        # LEF escapes like DEF, so report_data\[0\] is the layout's report_data[0]
+                        set pin_name [regsub -all {\\(.)} $pin_text {\1}]
+                        if {[dict exists $abstract_pins $pin_name]} { lappend syntax "$pin_name has two pins" }
+                        set pin {direction {} use {} shapes {}}
+                        set context PIN
+                    } elseif {$text eq "OBS"} {
+                        set context OBS
+                    } elseif {$text eq "END $macro_name"} {
+                        set context library
+                    } elseif {![string match "* ;" $text]} {
+                        set parsed 0
+                    }
+                }
+                PIN {
+                    if {[regexp {^DIRECTION (INPUT|OUTPUT|INOUT|FEEDTHRU)( TRISTATE)? ;$} $text -> direction]} {
+                        dict set pin direction $direction
+                    } elseif {[regexp {^USE (\w+) ;$} $text -> use]} {
+                        dict set pin use $use
+                    } elseif {[regexp {^SHAPE \w+ ;$} $text]} {
+                    } elseif {$text eq "PORT"} {
+                        set port_layer ""
+                        set context PORT
+                    } elseif {$text eq "END $pin_text"} {
+                        dict set abstract_pins $pin_name $pin
+                        set context MACRO
+                    } else {
+                        set parsed 0
+                    }
+                }
+                PORT {
+                    if {[regexp {^LAYER (\S+) ;$} $text -> port_layer]} {
+                    } elseif {$port_layer ne "" && [regexp "^RECT ($number) ($number) ($number) ($number) ;$" $text -> x1 y1 x2 y2]} {
+                        dict lappend pin shapes [list $port_layer $x1 $y1 $x2 $y2]
+                    } elseif {$text eq "END"} {
+                        set context PIN
+                    } else {
+                        set parsed 0
+                    }
+                }
+                OBS {
+                    if {$text eq "END"} { set context MACRO }
+                }
+            }
+            if {!$parsed} { lappend syntax "line $line_number \"$text\" does not parse" }
+        }
+        if {$context ne "library"} { lappend syntax "the file ends inside [expr {$context eq "group" ? $group : $context}]" }
+        if {[llength $macro_names] != 1} { lappend syntax "the file holds [llength $macro_names] macros" }
+        if {[llength $macro_size] != 2} { lappend syntax "the macro has no SIZE" }
+        expect {[llength $syntax] == 0} "abstract $abstract_path reads as macro [join $macro_names {, }] of [dict size $abstract_pins] pins [join [lrange $syntax 0 4] {, }]"
+
+        # outline and name
+        set design_name [$block getName]
+        lassign $macro_size width height
+        expect {[lindex $macro_names 0] eq $design_name && $width ne "" && round($width * $dbu) == [$die dx] && round($height * $dbu) == [$die dy]} \
+            [format "abstract macro %s of %s by %s um against %s, a die of %.3f by %.3f um" [join $macro_names {, }] $width $height \
+                $design_name [um [$die dx]] [um [$die dy]]]
+
+        # signal pins and supplies
+        set supplies {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} { dict set supplies [$bterm getName] [$bterm getSigType] }
+        }
+        set faults {}
+        foreach name [concat [dict keys $signal_pins] [dict keys $supplies]] {
+            if {![dict exists $abstract_pins $name]} { lappend faults "$name has no pin" }
+        }
+        dict for {name pin} $abstract_pins {
+            set use [dict get $pin use]
+            if {[dict exists $supplies $name]} {
+                if {$use ne [dict get $supplies $name]} { lappend faults "$name has USE \"$use\", not [dict get $supplies $name]" }
+            } elseif {![dict exists $signal_pins $name]} {
+                lappend faults "$name is no signal pin of the layout"
+            } elseif {$use in {POWER GROUND}} {
+                lappend faults "signal pin $name has USE $use"
+            }
+        }
+        expect {[llength $faults] == 0} [format "abstract pins are the %d signal pins of the layout and its supplies %s %s" \
+            [dict size $signal_pins] [join [dict keys $supplies] {, }] [join [lrange $faults 0 4] {, }]]
+
+        # places and directions against the layout and the pin table
+        # an abstract without a SIZE has failed above, and its pins are then put on edges by the die
+        if {$width eq ""} {
+            set width [um [$die dx]]
+            set height [um [$die dy]]
+        }
+        set table_given [info exists table_lines]
+        set differing {}
+        set misdirected {}
+        dict for {name pin} $abstract_pins {
+            if {![dict exists $edges $name]} continue
+            set real_direction [[$block findBTerm $name] getIoType]
+            if {[dict get $pin direction] ne $real_direction} {
+                lappend misdirected "$name is \"[dict get $pin direction]\", in the layout $real_direction"
+            }
+            set shapes [dict get $pin shapes]
+            if {[llength $shapes] != 1} {
+                lappend differing "$name has [llength $shapes] port shapes"
+                continue
+            }
+            lassign [lindex $shapes 0] layer x1 y1 x2 y2
+            set x [expr {($x1 + $x2) / 2.0}]
+            set y [expr {($y1 + $y2) / 2.0}]
+            set side [expr {$y <= 1 ? "south" : $y >= $height - 1 ? "north" : $x <= 1 ? "west" : "east"}]
+            set x_um [expr {$x + [um [$die xMin]]}]
+            set y_um [expr {$y + [um [$die yMin]]}]
+            lassign [dict get $edges $name] real_side real_layer real_x real_y
+            set wanted_places [list "the layout" [list $real_side $real_layer [um $real_x] [um $real_y]]]
+            if {$table_given && [dict exists $table $name]} { lappend wanted_places "the pin table" [lrange [dict get $table $name] 0 3] }
+            foreach {source wanted} $wanted_places {
+                lassign $wanted wanted_side wanted_layer wanted_x wanted_y
+                if {$side ne $wanted_side || $layer ne $wanted_layer || abs($x_um - $wanted_x) > 0.000999 || abs($y_um - $wanted_y) > 0.000999} {
+                    lappend differing [format "%s at %s %s %.4f %.4f, in %s %s %s %.3f %.3f" $name $side $layer $x_um $y_um \
+                        $source $wanted_side $wanted_layer $wanted_x $wanted_y]
+                }
+            }
+        }
+        set sources [expr {$table_given ? "the layout's and the pin table's" : "the layout's"}]
+        expect {[llength $differing] == 0} "abstract pins on $sources edges and layers, at their coordinates to 1 nm [join [lrange $differing 0 4] {, }]"
+        expect {[llength $misdirected] == 0} "abstract pin directions as the layout's ports [join [lrange $misdirected 0 4] {, }]"
+    }
+}
+
 # macros: facing pairs, orientation, channels, grid
 expect {[llength $macros] == $sram_count} "[llength $macros] SRAMs"
 set row_heights {}
