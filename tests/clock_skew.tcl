@@ -76,23 +76,54 @@ set message [format "%s: clk mean insertion %.1f ps, reg_clk %.1f ps, difference
     $corner [dict get $insertion clk] [dict get $insertion reg_clk] $difference]
 if {abs($difference) > $clock_balance_limit} { fail "$message, over $clock_balance_limit ps" } else { puts "pass: $message" }
 
-# launch and capture clock latency on the worst setup paths, read back from the timer's report
+# launch and capture clock latency on the worst setup paths, read back from the timer's report: the late
+# launch and early capture latency, the reconvergence credit of their common branch, the skew that the path
+# sees (capture - launch + credit), and the skew of the two clock pins with the derates taken out
 set path_count [expr {[info exists ::env(SKEW_PATHS)] ? $::env(SKEW_PATHS) : 20}]
 set report_file [file join [file dirname $::env(LAYOUT_DEF)] skew_paths_$corner.rpt]
 report_checks -path_delay max -to [all_registers -data_pins] -group_path_count $path_count -unique_paths_to_endpoint > $report_file
 set report [open $report_file]
-set latencies {}
-puts [format "%8s %8s %8s %8s  %s" slack launch capture skew "start -> end"]
+set paths {}
 foreach line [split [read $report] "\n"] {
-    if {[regexp {^Startpoint: (\S+)} $line -> start]} { set latencies {} }
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+        set latencies {}
+        set credit 0.0
+    }
     regexp {^Endpoint: (\S+)} $line -> end
     if {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $line -> latency]} { lappend latencies $latency }
+    regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $line -> credit
     if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack] && [llength $latencies] == 2} {
-        lassign $latencies launch capture
-        puts [format "%8.1f %8.1f %8.1f %8.1f  %s -> %s" $slack $launch $capture [expr {$capture - $launch}] $start $end]
+        lappend paths [list $slack {*}$latencies $credit $start $end]
     }
 }
 close $report
+
+proc clock_pin {name} {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} { return "" }
+    get_pins -quiet -of_objects $cell -filter "is_register_clock"
+}
+proc pin_latency {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach cell [get_lib_cells */$macro_master] {
+    set_timing_derate -cell_delay -early 1.0 $cell
+    set_timing_derate -cell_delay -late 1.0 $cell
+}
+puts [format "%8s %8s %8s %8s %8s %8s  %s" slack launch capture credit skew underived "start -> end"]
+foreach path $paths {
+    lassign $path slack launch capture credit start end
+    set underived ""
+    set launch_pin [clock_pin $start]
+    set capture_pin [clock_pin $end]
+    if {[llength $launch_pin] == 1 && [llength $capture_pin] == 1} {
+        set underived [format %.1f [expr {[pin_latency $capture_pin] - [pin_latency $launch_pin]}]]
+    }
+    puts [format "%8.1f %8.1f %8.1f %8.1f %8.1f %8s  %s -> %s" $slack $launch $capture $credit \
+        [expr {$capture - $launch + $credit}] $underived $start $end]
+}
 
 puts "skew: $failures failed"
 if {$failures} { exit 1 }
