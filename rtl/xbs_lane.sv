@@ -171,19 +171,18 @@ module xbs_lane (
     end
   end
 
-`ifndef SYNTHESIS
-  // the stamp register follows the slot counter: next_slot from phase 9 to phase 11, slot otherwise
-  bit reset_seen = 1'b0;
+  // The restamp choice is registered in phase 1 for the write of phase 2. The matrix row that arms the
+  // entry is written only at the ingest and commit edges of phases 2 and 8, or cleared with the lane, which
+  // also drops the ingest, so its value is the same in both cycles.
+  logic restamp_ahead;
 
-  always @(posedge clk) begin
-    if (core_reset) reset_seen <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (phase[1]) begin
+      restamp_ahead <= ingest_keep & ~armed[ingest_output];
+    end
   end
 
-  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
-    stamp_slot == (phase[9] | phase[10] | phase[11] ? next_slot : slot));
-`endif
-
-  assign restamp = ingest_keep & ~armed[ingest_output];
+  assign restamp = restamp_ahead;
   assign ingest_word = {word[45:30], restamp ? stamp_slot : word[29:14], ingest_report[9:0], ingest_weight};
   assign commit_word = {word[45:30] + 16'd1, stamp_slot, word[13:4], 4'd0};
 
@@ -225,8 +224,19 @@ module xbs_lane (
   logic        check_claim;
   logic        mark_claim;
 
+  // the lane's own copy of the slot number, taken from the stamp register as the slot counter steps
+  logic [15:0] lane_slot;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      lane_slot <= '0;
+    end else if (phase[11]) begin
+      lane_slot <= stamp_slot;
+    end
+  end
+
   assign stamp = sram_rdata[29:14];
-  assign stale = ~starve_off & (stale_wraps ? stamp > slot || stamp <= stale_bound : stamp > slot && stamp <= stale_bound);
+  assign stale = ~starve_off & (stale_wraps ? stamp > lane_slot || stamp <= stale_bound : stamp > lane_slot && stamp <= stale_bound);
 
   // the commit register claims in phases 7 and 8
   assign check_claim = phase[7] & commit_valid & scan_column[commit_output];
@@ -242,5 +252,23 @@ module xbs_lane (
   always_ff @(posedge clk) begin
     mark_set <= mark & ~|(starved & mark_column);
   end
+
+`ifndef SYNTHESIS
+  // the lane's copies follow the slot counter and the matrix: the stamp holds next_slot from phase 9 to
+  // phase 11 and the slot number otherwise
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
+    stamp_slot == (phase[9] | phase[10] | phase[11] ? next_slot : slot));
+
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen) lane_slot == slot);
+
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
+    ingest_write |-> restamp_ahead == (ingest_keep & ~armed[ingest_output]));
+`endif
 
 endmodule
