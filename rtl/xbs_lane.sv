@@ -235,8 +235,29 @@ module xbs_lane (
     end
   end
 
+  // The stamp comes late from the SRAM, so the two compares are written as trees of bit groups; a
+  // ripple compare took half the cycle after the SRAM's read.
+  function automatic logic greater(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] above;
+    logic [15:0] equal;
+    above = a & ~b;
+    equal = ~(a ^ b);
+    for (int width = 1; width < 16; width *= 2) begin
+      for (int bit_index = 0; bit_index < 16; bit_index += 2 * width) begin
+        above[bit_index] = above[bit_index + width] | equal[bit_index + width] & above[bit_index];
+        equal[bit_index] = equal[bit_index + width] & equal[bit_index];
+      end
+    end
+    return above[0];
+  endfunction
+
+  logic after_slot;
+  logic within_bound;
+
   assign stamp = sram_rdata[29:14];
-  assign stale = ~starve_off & (stale_wraps ? stamp > lane_slot || stamp <= stale_bound : stamp > lane_slot && stamp <= stale_bound);
+  assign after_slot = greater(stamp, lane_slot);
+  assign within_bound = ~greater(stamp, stale_bound);
+  assign stale = ~starve_off & (stale_wraps ? after_slot | within_bound : after_slot & within_bound);
 
   // the commit register claims in phases 7 and 8
   assign check_claim = phase[7] & commit_valid & scan_column[commit_output];
