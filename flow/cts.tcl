@@ -13,9 +13,44 @@ foreach inst [$block getInsts] {
     lappend srams $inst
 }
 
+# Each clock pin drives one input buffer of the same cell, placed at the pin, so that both pins load a
+# driver alike and the trees can be balanced from the pins. The tree builder takes each buffer's place
+# for the root of its tree.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {clk reg_clk} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+    insert_buffer -net $port -buffer_cell $clock_root_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${port}_input -net_name ${port}_input
+}
+detailed_placement
+
 # gates are copied so that each sits close to its registers and is not clocked far ahead of them
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_dont_use ICG*
+
+# the cell that each clock pin drives: one root buffer, beside the pin
+proc clock_input {port} {
+    global clock_root_buffer clock_input_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm $port]
+    set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne $clock_root_buffer} {
+        error "$port drives [llength $loads] cells ([lmap inst $loads { [$inst getMaster] getName }]), not one $clock_root_buffer"
+    }
+    set inst [lindex $loads 0]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set cell [$inst getBBox]
+    set distance [expr {(abs([$cell xCenter] - [$box xCenter]) + abs([$cell yCenter] - [$box yCenter])) / double($dbu)}]
+    if {$distance > $clock_input_reach} { error "$port drives [$inst getName] [format %.1f $distance] um from its pin" }
+    puts [format "%s: input buffer %s, %.1f um from the pin" $port [$inst getName] $distance]
+    return $inst
+}
+set clock_inputs [dict create]
+foreach port {clk reg_clk} { dict set clock_inputs $port [clock_input $port] }
 
 # leaf buffers of the ungated register tree, with the places of their registers
 proc register_leaves {net} {
@@ -43,8 +78,7 @@ proc register_leaves {net} {
 
 # each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the leaf
 # nearest to it, because its pin loads like fifty flops and would slow a shared leaf
-set leaves [register_leaves [[$block findBTerm clk] getNet]]
-set dbu [$block getDbUnitsPerMicron]
+set leaves [register_leaves [[[dict get $clock_inputs clk] findITerm Y] getNet]]
 foreach inst $srams {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -62,21 +96,46 @@ foreach inst $srams {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
 }
 
-# register domain tree to the core tree's mean insertion, by buffers ahead of the clock mux
+# register domain tree to the core tree's mean insertion, by delay buffers behind its input buffer and ahead
+# of the clock mux. The delay buffers scale across corners unlike the tree, so the last one is picked from
+# a few sizes, or left out, to hold the worse of the two corners' differences smallest.
 set ::clock_tree_built 1
-estimate_parasitics -placement
-set core_insertion [mean_clock_arrival clk slow]
-set register_insertion [mean_clock_arrival reg_clk slow]
-set added 0
-while {$core_insertion - $register_insertion > 0} {
-    insert_buffer -net reg_clk -buffer_cell $clock_delay_buffer -buffer_name reg_clk_delay -net_name reg_clk_delayed
+proc insertion_difference {} {
     estimate_parasitics -placement
-    set before $register_insertion
-    set register_insertion [mean_clock_arrival reg_clk slow]
+    lmap corner {slow fast} { expr {[mean_clock_arrival reg_clk $corner] - [mean_clock_arrival clk $corner]} }
+}
+proc worse {differences} { tcl::mathfunc::max {*}[lmap difference $differences { expr {abs($difference)} }] }
+set delay_net [[[dict get $clock_inputs reg_clk] findITerm Y] getNet]
+# the newest delay buffer is the one that the input buffer drives
+proc newest_delay {net} {
+    foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "INPUT"} { return [$iterm getInst] } }
+}
+set differences [insertion_difference]
+set added 0
+while {[lindex $differences 0] < 0 && $added < 40} {
+    set before $differences
+    insert_buffer -net [$delay_net getName] -buffer_cell $clock_delay_buffer -buffer_name reg_clk_delay -net_name reg_clk_delayed
+    set differences [insertion_difference]
     incr added
-    set step [expr {$register_insertion - $before}]
-    puts [format "reg_clk delay %d: insertion %.1f ps against %.1f ps" $added $register_insertion $core_insertion]
-    if {$core_insertion - $register_insertion < $step / 2 || $added >= 40} break
+    puts [format "reg_clk delay %d: %.1f ps at the slow corner, %.1f ps at the fast corner" $added {*}$differences]
+}
+if {$added} {
+    set last [newest_delay $delay_net]
+    set best [list [worse $differences] $clock_delay_buffer]
+    foreach master $clock_trim_buffers {
+        replace_cell [$last getName] $master
+        set trial [insertion_difference]
+        if {[worse $trial] < [lindex $best 0]} { set best [list [worse $trial] $master] }
+    }
+    if {[worse $before] < [lindex $best 0]} {
+        remove_buffers [list [$last getName]]
+        puts "reg_clk delays: the last one taken out"
+    } else {
+        replace_cell [$last getName] [lindex $best 1]
+        puts "reg_clk delays: the last one is [lindex $best 1]"
+    }
+    set differences [insertion_difference]
+    puts [format "reg_clk delays: %.1f ps at the slow corner, %.1f ps at the fast corner" {*}$differences]
 }
 detailed_placement
 

@@ -41,7 +41,10 @@ unset_dont_use HB*_ASAP7_75t_R
 # port's read data 4.5 ps worse than in func (run 07), so hold keeps 6 ps. At 10 ps the first round lost
 # 4.5 ps of setup and the second could not route its cells.
 set eco_hold_margin 6
-repair_routed_layout $eco_hold_margin [list {*}$design_repair_options -slew_margin $eco_slew_margin] \
+# Setup keeps a margin on these parasitics too: with none, the repair stopped at -5.2 ps, the second repair's
+# hold cells took 6.6 ps more, and sign-off passed by 1.5 ps (run 12).
+set eco_setup_margin 12
+repair_routed_layout $eco_setup_margin $eco_hold_margin [list {*}$design_repair_options -slew_margin $eco_slew_margin] \
     [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set_dont_use HB*_ASAP7_75t_R
 

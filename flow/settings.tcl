@@ -60,8 +60,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_balance_limit 30
-set clock_delay_buffer BUFx2_ASAP7_75t_L
-set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# the root buffer that each clock pin drives stays within this many microns of the pin
+set clock_input_reach 10
+# Each SRAM's own leaf buffer drives a pin that loads like fifty flip-flops. With a BUFx6f the SRAMs were
+# clocked 16.9 ps after the registers' mean at SS (run 15), which read paths from them paid for.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
 # the request stage's capture registers were clocked 47 to 57 ps ahead of their launch registers behind
 # the clock gates (run 06), so the tree may spend this much skew where a late path gains by it; it spent
@@ -147,6 +152,9 @@ proc read_constraints {} {
     source $platform/setRC.tcl
     # clock nets run on M5 and above, not at the platform's estimate of 51 ohm/um
     set_wire_rc -clock -layer M5
+    # Estimates take the extraction rules, so that repairs before routing see the wires that extraction will
+    # read: on the platform's values alone, setup fell by 40 ps from the tree to global route (run 16).
+    foretell_extraction
 }
 
 # parasitics of the routed layout, written and read back
