@@ -3,6 +3,8 @@
 #   timer gives a constant net no slew, so it read 32 ps where sign-off read 386 ps on the same pins (the
 #   73 pins over the limit in run 09's sign-off). Freed from its case here, the timer reads those 73 pins
 #   and their figures as sign-off does, and design repair mends them; the case comes back before hold.
+#   The collar select, held by case analysis in func and bist, is freed alike: sign-off read 375 ps of
+#   slew on 31 pins of its tree where the limit is 320 ps and no stage before had seen any (run 16).
 # - hold at the fast corner in the shift and capture modes, which the stages before do not time, on the
 #   parasitics of OpenROAD's extractor (flow/extract_open.tcl), which sign-off reads: on run 09's layout
 #   they give this timer sign-off's hold figures to 0.3 ps, where the place and route tool's own parasitics
@@ -15,8 +17,9 @@ set eco2_slew_margin 5
 set eco2_hold_margin 2
 # modes that the stages before leave untimed
 set eco2_test_modes {shift capture}
-# the value of scan_en in each mode, as constraints/ set it
+# the value of scan_en in each mode, and of the collar select where a mode holds it, as constraints/ set them
 set scan_enable_case {func 0 bist 0 shift 1 capture 0}
+set collar_select_case {func 0 bist 1}
 
 set ::clock_tree_built 1
 load_stage eco
@@ -34,10 +37,13 @@ read_spef_per_scene $results/eco_open.spef
 write_timing_summary $results/reports/eco2_before_summary.txt
 
 proc scan_enable_free {free} {
-    global scan_enable_case
+    global scan_enable_case collar_select_case
     dict for {mode value} $scan_enable_case {
         set_mode $mode
         if {$free} { unset_case_analysis [get_ports scan_en] } else { set_case_analysis $value [get_ports scan_en] }
+        if {![dict exists $collar_select_case $mode]} continue
+        set select [get_pins u_collar_select.u_buffer/Y]
+        if {$free} { unset_case_analysis $select } else { set_case_analysis [dict get $collar_select_case $mode] $select }
     }
 }
 scan_enable_free 1
