@@ -1,7 +1,7 @@
 Oolite-XBS release 1.0
 ======================
 
-Release 1.0 of `xbs` is commit 5222319, tagged `v1.0`. It holds the RTL at one sub-scheduler (SUBSCHEDULERS = 1), its testbench, the constraints of the four modes, the flow from synthesis to GDS with its two repairs on the routed layout, the hand-off views that `make views` writes, and the documents that chip integration needs.
+Release 1.0 of `xbs` is commit 5222319. It holds the RTL at one sub-scheduler (SUBSCHEDULERS = 1), its testbench, the constraints of the four modes, the flow from synthesis to GDS with its two repairs on the routed layout, the hand-off views that `make views` writes, and the documents that chip integration needs.
 
 Sign-off
 --------

@@ -70,3 +70,5 @@ Three mutants survive, and no test can catch them in simulation:
 - The clock of the request register of one output inverted. Its inputs are registers that hold through the whole cycle, so it captures the same value half a cycle early.
 - The commit register's claim removed from the age test in phase 7. The mark in phase 8 checks the same claim, because the commit register holds its value through both phases.
 - The commit register's claim removed from the mark in phases 7 and 8. A VOQ in the commit register in phase 7 was held by the run in phase 6, when its age was tested, and in phase 8 the age test of phase 7 has already excluded it.
+
+On the RTL of commit cf3c2eb sign-off's draw changed with the lane's new lines (mutants 27 of 30, control 19 of 20, run 16). The three above survive again, and a fourth does, which a test could catch: the starvation guard's disable (STARVE_LIMIT at 0xFFFF) stuck off in the age test of one lane. No testbench run writes 0xFFFF while a VOQ is older than the limit. The testbench is locked as released, so that run is not yet added, and this survivor is a known miss.

@@ -1,7 +1,7 @@
 Run 15: release 1.0
 ===================
 
-Run 15 is the release run of commit 5222319, tagged `v1.0`. It was `make signoff` from a fresh clone with an empty build folder, which builds synthesis, every layout stage, the GDS and the hand-off views, runs the whole sign-off with `--record`, and then the project's own checks::
+Run 15 is the release run of commit 5222319. It was `make signoff` from a fresh clone with an empty build folder, which builds synthesis, every layout stage, the GDS and the hand-off views, runs the whole sign-off with `--record`, and then the project's own checks::
 
     make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record
 

@@ -171,14 +171,25 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - +4.9
      - 1 track at global route, none after detailed routing
      - 0
+   * - `16-timing-k1 <16-timing-k1.rst>`_
+     - 4bbe277
+     - 1
+     - the whole flow to the second repair in four builds (w5 of record), sign-off's slack and electrical checks, own checks
+     - 124,528
+     - 17,265
+     - +7.4 (sign-off +7.5)
+     - 0
+     - +5.0
+     - 1 track at global route, none after detailed routing
+     - 0
 
 Known weaknesses of the flow
 ----------------------------
 
 The block's own limitations, as the chip sees them, are listed in the integration notes. These concern how the layout is made.
 
-- The flow's own timer reads setup 2.2 ps worse than sign-off on the same layout and parasitics (-0.7 ps against +1.5 ps, run 12), so the slack gate of `make ci` allows 3 ps.
+- The flow's own timer read setup 2.2 ps worse than sign-off on the same layout and parasitics in run 12 (-0.7 ps against +1.5 ps), and 0.1 ps worse in run 16 (+7.4 ps against +7.5 ps), so the slack gate of `make ci` allows 3 ps.
 - The place and route tool's own extraction reads hold on the register port's scan inputs up to 11 ps better than OpenROAD's extractor, which sign-off uses (run 10). Only the second repair reads OpenROAD's parasitics, and it adds 531 hold buffers (run 12).
 - `scan_en` is a constant in every mode, and the flow's timer gives a constant net no slew. Only the second repair, which frees it from its case, sees slew on the scan enable's tree (run 10).
-- The tree builder balanced gated and ungated sinks identically with a skew bound of 15 ps and no useful skew as with its settings of record, so the 45 to 55 ps between the request and accept stages' launch and capture registers stayed (run 12).
-- The clock trees were balanced with both clock pins driven by the constraints' BUFx4, which delays `clk` about 28 ps more than `reg_clk` at SS. The integration notes give the window of arrival that the chip must hold instead.
+- The request and accept stages' launch and capture registers lie up to 120 um apart, so their clock paths part at the root, and the 5% derate on both branches and the libraries' smaller early pin capacitance cost them 35 to 50 ps of skew, of which the reconvergence credit returns about 10 ps. No setting of the tree builder changed that (run 16). The tree of run 16 also clocks the accept stage's capture registers up to 22 ps early without derates.
+- The first routed repair gains about 8 ps a round on the request stage and ends when its three rounds are spent (run 16 w5).

@@ -4,7 +4,9 @@ Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-
 
 ![Units of the final layout](runs/units-12.png)
 
-This is release 1.0, commit 5222319 (tag `v1.0`). `make signoff` from a clean checkout of it ended `SIGNOFF PASS` (run 15), and `signoff run signoff/xbs.toml --release` on the same build ended `SIGNOFF PASS` with nothing open, and the block is signed off. The figures below are from run 15, which rebuilt the layout of record of run 12 byte for byte. The hand-off views are built by `make views` and described in the integration notes.
+Release 1.0 is commit 5222319. `make signoff` from a clean checkout of it ended `SIGNOFF PASS` (run 15), and `signoff run signoff/xbs.toml --release` on the same build ended `SIGNOFF PASS` with nothing open, and that commit is signed off. The figures below are from run 15, which rebuilt the layout of record of run 12 byte for byte. The hand-off views are built by `make views` and described in the integration notes.
+
+The commits after 5222319 work towards release 1.1, which is not signed off yet. They register the slot stamp, the age test's slot number and the restamp choice in each lane, give both clock pins a root buffer beside the pin, and have the estimates before routing follow the extraction rules. On that layout (run 16, commit 4bbe277) sign-off's slack check reads +7.5 ps of setup at SS and +5.0 ps of hold at FF, and by the timing of `make views` every path between the two clocks passes with the pins offset by up to 20 ps either way at every corner. The whole sign-off has not been run on it.
 
 | target | required | measured |
 |---|---|---|
@@ -15,7 +17,7 @@ This is release 1.0, commit 5222319 (tag `v1.0`). `make signoff` from a clean ch
 | throughput | one matching per slot | 1.000 matchings per slot, 28.65 pairs (testbench run `workload`) |
 | latencies | 4 cycles an iteration, 6 to the ports | 4 and 6, asserted in the RTL and checked against the model |
 | BIST | 32 SRAMs within 2,000 cycles | 642 cycles; testbench run `bist_pass` passes all 32 SRAMs and reads the result over the register port, on the RTL (sign-off's bench) and on the final netlist (sign-off's gatesim), run 15 |
-| cells | about 82,000 (estimate) | 119,775 synthesized at one sub-scheduler |
+| cells | about 82,000 (estimate) | at one sub-scheduler, 119,775 in synthesis's report (the 32 SRAMs among them) and 119,743 in sign-off's `synth_cells` |
 | outline | 1.6:1, 60% at RTL freeze | 224.532 x 140.940 um, 65.3% placed |
 | SLVT | at most 28% of cells | 25.7% |
 | scan | 16 chains within 10% | 16 chains of 862 or 863 flip-flops, each shifted whole in simulation |
