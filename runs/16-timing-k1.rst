@@ -4,7 +4,7 @@ Run 16: setup margin at its causes, clock pins alike
 Run 16 is a series of builds of the whole flow, each from the netlist to the second repair on the
 routed layout, that took release 1.0's setup margin (+1.456 ps at SS, run 15) apart path class by path
 class. The build of record is w5: the RTL of commit cf3c2eb and the flow of commit 4bbe277, at 8
-threads. Sign-off's slack and electrical checks and every own check ran on it, not yet the whole
+threads, rebuilt from the second repair on with the flow of commit abb7f2c. Sign-off's slack and electrical checks and every own check ran on it, not yet the whole
 sign-off.
 
 .. image:: final-16.png

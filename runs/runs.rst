@@ -172,7 +172,7 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 1 track at global route, none after detailed routing
      - 0
    * - `16-timing-k1 <16-timing-k1.rst>`_
-     - 4bbe277
+     - abb7f2c
      - 1
      - the whole flow to the second repair in four builds (w5 of record), sign-off's slack and electrical checks, own checks
      - 124,528

@@ -6,7 +6,7 @@ Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric ASIC. Every 12-
 
 Release 1.0 is commit 5222319. `make signoff` from a clean checkout of it ended `SIGNOFF PASS` (run 15), and `signoff run signoff/xbs.toml --release` on the same build ended `SIGNOFF PASS` with nothing open, and that commit is signed off. The figures below are from run 15, which rebuilt the layout of record of run 12 byte for byte. The hand-off views are built by `make views` and described in the integration notes.
 
-The commits after 5222319 work towards release 1.1, which is not signed off yet. They register the slot stamp, the age test's slot number and the restamp choice in each lane, give both clock pins a root buffer beside the pin, and have the estimates before routing follow the extraction rules. On that layout (run 16, commit 4bbe277) sign-off's slack check reads +7.5 ps of setup at SS and +5.0 ps of hold at FF, and by the timing of `make views` every path between the two clocks passes with the pins offset by up to 20 ps either way at every corner. The whole sign-off has not been run on it.
+The commits after 5222319 work towards release 1.1, which is not signed off yet. They register the slot stamp, the age test's slot number and the restamp choice in each lane, give both clock pins a root buffer beside the pin, and have the estimates before routing follow the extraction rules. On that layout (run 16, commit abb7f2c) sign-off's slack check reads +7.5 ps of setup at SS and +5.0 ps of hold at FF, and by the timing of `make views` every path between the two clocks passes with the pins offset by up to 20 ps either way at every corner. The whole sign-off has not been run on it.
 
 | target | required | measured |
 |---|---|---|
