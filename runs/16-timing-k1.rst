@@ -163,7 +163,9 @@ Open
 
 - Setup at SS is +7.5 ps, short of the 10 ps of release 1.1. The worst paths are the request stage's
   (`matched_output` to `g_request[*].candidate_q`). The first routed repair gained about 8 ps a
-  round and ended when its three rounds were spent.
+  round and ended when its three rounds were spent. Given five rounds on w5's routed layout (w7), it
+  undid the fourth and fifth for too little gain and kept the third's +3.3 ps, so more rounds alone
+  do not close it.
 - The SS model's minimum period of `clk` follows the flow's +7.4 ps and is not yet under 790 ps.
 - The gated stages' skew is not within 15 ps: the request and accept stages read -38 to -53 ps of
   skew with derates and credit, and w5's tree clocks the accept stage's capture registers up to 22 ps

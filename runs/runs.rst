@@ -192,4 +192,4 @@ The block's own limitations, as the chip sees them, are listed in the integratio
 - The place and route tool's own extraction reads hold on the register port's scan inputs up to 11 ps better than OpenROAD's extractor, which sign-off uses (run 10). Only the second repair reads OpenROAD's parasitics, and it adds 531 hold buffers (run 12).
 - `scan_en` is a constant in every mode, and the flow's timer gives a constant net no slew. Only the second repair, which frees it from its case, sees slew on the scan enable's tree (run 10).
 - The request and accept stages' launch and capture registers lie up to 120 um apart, so their clock paths part at the root, and the 5% derate on both branches and the libraries' smaller early pin capacitance cost them 35 to 50 ps of skew, of which the reconvergence credit returns about 10 ps. No setting of the tree builder changed that (run 16). The tree of run 16 also clocks the accept stage's capture registers up to 22 ps early without derates.
-- The first routed repair gains about 8 ps a round on the request stage and ends when its three rounds are spent (run 16 w5).
+- The first routed repair gains about 8 ps a round on the request stage in three rounds, and further rounds gain too little to be kept (run 16, w5 and w7).
