@@ -93,9 +93,7 @@ $(RESULTS)/eco_open.spef: $(RESULTS)/eco2.stamp | $(RESULTS)/eco.odb
 $(RESULTS)/eco2.odb: $(RESULTS)/eco2.stamp | $(RESULTS)/eco_open.spef
 	@$(call timed,eco2,$(call layout,eco2,$(RESULTS)/eco2.log),$(RESULTS)/eco2.log)
 
-# timing of the second repair's layout on OpenROAD's extractor's parasitics, as sign-off reads them; on run 12
-# this timer read setup 2.2 ps worse than sign-off (-0.7 ps against +1.5 ps), so the slack gate allows 3 ps
-SETUP_GATE_TOLERANCE := 3
+# timing of the second repair's layout on OpenROAD's extractor's parasitics, as sign-off reads them
 timing_open = TIMING_STAGE=$(1) $(call layout,timing_open,$(2))
 $(RESULTS)/reports/eco2_open_summary.txt: $(RESULTS)/eco2.stamp flow/timing_open.tcl | $(RESULTS)/eco2.odb
 	@$(call timed,extract eco2,$(call extract_open,eco2,$(RESULTS)/extract_eco2.log),$(RESULTS)/extract_eco2.log)
@@ -270,8 +268,9 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) $(RESULTS)/final.odb
 	$(MAKE) $(RESULTS)/reports/eco2_open_summary.txt
-	python3 tests/slack_gate.py $(RESULTS)/reports/eco2_open_summary.txt signoff/pending $(SETUP_GATE_TOLERANCE)
-	! python3 tests/slack_gate.py tests/cases/negative_setup_summary.txt tests/cases/pending_without_setup $(SETUP_GATE_TOLERANCE) > /dev/null
+	python3 tests/slack_gate.py $(RESULTS)/reports/eco2_open_summary.txt signoff/pending
+	! python3 tests/slack_gate.py tests/cases/negative_setup_summary.txt tests/cases/pending_without_setup > /dev/null
+	! python3 tests/slack_gate.py tests/cases/edge_setup_summary.txt tests/cases/pending_without_setup > /dev/null
 	$(MAKE) route-check route-check-cases
 	$(MAKE) check check-cases
 	$(MAKE) skew skew-cases

@@ -3,8 +3,6 @@ import re
 import sys
 
 summary_path, pending_path = sys.argv[1], sys.argv[2]
-# the flow's timer may read setup this much worse than sign-off on the same parasitics
-setup_tolerance = float(sys.argv[3]) if len(sys.argv) > 3 else 0.0
 
 pending = []
 with open(pending_path) as pending_file:
@@ -27,10 +25,8 @@ with open(summary_path) as summary:
         scenes += 1
         scene, setup, _, hold = match.group(1), float(match.group(2)), match.group(3), float(match.group(4))
         for check, slack in (("setup", setup), ("hold", hold)):
-            allowed = setup_tolerance if check == "setup" else 0.0
-            if slack >= -allowed:
-                within = "" if slack >= 0 else f", within the {allowed} ps that the flow's timer may read worse than sign-off"
-                print(f"pass: {scene} {check} {slack} ps{within}")
+            if slack >= 0:
+                print(f"pass: {scene} {check} {slack} ps")
                 continue
             listed = any(key.startswith(f"xbs:slack:{check}/") for key in pending)
             print(f"{'listed' if listed else 'FAIL'}: {scene} {check} {slack} ps")
