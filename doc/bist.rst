@@ -89,7 +89,7 @@ The scheduler behaves as follows around the test.
 when    scheduler
 ======  =========================================================================================================
 before  ENABLE 0 stops new matches, and DRAINED rises when the last lock has run out. `sched_ready` stays high.
-during  `sched_ready` is low from edge E0 + 1. Reports are ignored and not counted, grants and selects are zero, and no scan is made. The weight matrix, the lanes and the two-slot histories are held cleared. Grant and accept pointers, configuration and counters are kept, and the slot count runs on.
+during  `sched_ready` is low from edge E0 + 1. Reports are ignored, grants and selects are zero, and no scan is made. Whether the counters count the events of the cycle in which the start is executed and of the next is free. The weight matrix, the lanes and the two-slot histories are held cleared. Grant and accept pointers, configuration and counters are kept, and the slot count runs on.
 after   Every word of a passing SRAM is zero. BIST_DONE stays set until the next accepted start or a core reset, and ENABLE stays 0 until it is written.
 ======  =========================================================================================================
 

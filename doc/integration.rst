@@ -63,7 +63,7 @@ The registers nearest each tree's mean arrival are clocked 249.2 ps (`clk`) and 
 Resets
 ------
 
-`rst_n` and `reg_rst_n` are asynchronous and active low. Each feeds only the two-stage synchronizer of its own domain, and the wire from the pin to the first stage is bounded to 800 ps with no hold check (constraints/resets.sdc). `rst_n` must stay low for at least four `clk` cycles. The core reset acts at the fifth `clk` edge after `rst_n` falls, and `sched_ready` rises in cycle 36 after it ends.
+`rst_n` and `reg_rst_n` are asynchronous and active low. Each feeds only the two-stage synchronizer of its own domain, and the wire from the pin to the first stage is bounded to 800 ps with no hold check (constraints/resets.sdc). `rst_n` must stay low for at least four `clk` cycles, and `reg_rst_n` must be held low for at least two `reg_clk` cycles, because the register port samples it only at `reg_clk` edges. The core reset acts at the fifth `clk` edge after `rst_n` falls, and `sched_ready` rises in cycle 36 after it ends.
 
 Either reset may be asserted alone, in traffic, and the outcome of each is given in the Oolite-XBS interface, Resets. Both resets act through their synchronizers, so at power-up each must be held low while its clock runs, for at least four `clk` cycles, and they may then be released in either order. No port takes a transfer while the logic behind it is in reset.
 
@@ -117,7 +117,7 @@ How the views were made and checked
 ================  ===============================================================  =============================================================
 view              made by                                                          checked by
 ================  ===============================================================  =============================================================
-GDS               flow/gds.py, the final DEF merged with the kit's cell layouts    sign-off's DRC and LVS (run 15)
+GDS               flow/gds.py, the final DEF merged with the kit's cell layouts    sign-off's DRC and LVS (run 15), passing on the 69 of 345 windows that the DRC checks, SRAMs as black boxes
 netlists          flow/finish.tcl                                                  equivalence with the RTL through the placed netlist
 LEF               flow/finish.tcl, OpenROAD's abstract writer                      not checked by the project or by sign-off
 timing models     flow/model.tcl, one corner a session, from constraints/view.sdc  flow/model_check.tcl and flow/model_views.py

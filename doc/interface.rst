@@ -12,7 +12,7 @@ port                width  dir  clock       meaning
 clk                 1      in               core clock, 1.25 GHz
 rst_n               1      in   async       core reset, active low, held low for at least four clk cycles
 reg_clk             1      in               register port clock, 625 MHz, rising edges on every other rising edge of clk
-reg_rst_n           1      in   async       register port reset, active low
+reg_rst_n           1      in   async       register port reset, active low, held low for at least two reg_clk cycles
 report_data         512    in   clk         report lanes, lane p in bits 16p+15..16p
 grant_data          256    out  clk         grant lanes, lane p in bits 8p+7..8p
 select_data         192    out  clk         select lanes, lane p in bits 6p+5..6p
@@ -132,7 +132,7 @@ offset   name               access  contents
 0x024    PAIRS_DROPPED      RO      pairs dropped at the commit re-check
 0x028    REPORTS_DROPPED    RO      second and later reports of an input in one slot
 0x02C    REPORTS_IGNORED    RO      reports inside the ignored window
-0x030    STARVED_MARKS      RO      VOQs marked starved by the scanners
+0x030    STARVED_MARKS      RO      scanner marks that find the entry not yet starved, one each time a VOQ becomes starved
 0x040    VOQ_SELECT         RW      input in bits 4:0, output in bits 12:8 (reset 0)
 0x044    VOQ_WORD_LO        RO      bits 31:0 of the SRAM word of the selected VOQ
 0x048    VOQ_WORD_HI        RO      bits 45:32 of that word in bits 13:0
@@ -146,7 +146,7 @@ STATUS bits:
 - BIST_DONE is set at the end of a test and cleared by the next accepted start and by the core reset.
 - INIT_BUSY is set during the zero fill after a core reset.
 
-The five counters are 32 bits wide, wrap, and are cleared only by the core reset. Writes to read-only registers are ignored and answered OKAY.
+The five counters are 32 bits wide, wrap, and are cleared only by the core reset. Each counts an event at the `clk` edge after the one at which the event takes effect. Writes to read-only registers are ignored and answered OKAY.
 
 Each read of VOQ_WORD_LO or VOQ_WORD_HI makes its own SRAM read at the next free scan position, within five slots. The SRAM word layout is given in the specification. A read of a VOQ whose word changes in the same slot returns the word before or after the change; which one is free.
 
@@ -161,7 +161,7 @@ an unmapped address (read data 0, nothing written)                              
 a write to CTRL while BIST_BUSY is set (nothing written)                                                                             SLVERR
 a write of BIST_START = 1 unless ENABLE is already 0, DRAINED and READY are set, and the write leaves ENABLE at 0 (nothing written)  SLVERR
 a read of VOQ_WORD_LO or VOQ_WORD_HI while READY is 0 (read data 0)                                                                  SLVERR
-an access that was raised to the core before a core reset                                                                            SLVERR
+an access that was raised to the core before a core reset (read data 0)                                                              SLVERR
 ===================================================================================================================================  ========
 
 A write of CTRL whose byte 0 strobe is low changes nothing and is answered OKAY.
@@ -169,9 +169,9 @@ A write of CTRL whose byte 0 strobe is low changes nothing and is answered OKAY.
 Transfers
 ~~~~~~~~~
 
-- The front end accepts one transfer at a time. While idle it holds awready, wready and arready high, and each channel's handshake can complete independently. A write is executed once both its address and its data have been taken.
-- When a read and a write are taken in the same `reg_clk` cycle, the write is executed first and the read returns the value after the write. A read and a write on one address otherwise take effect in the order of their handshakes.
-- A write takes effect at the second `clk` edge after the `reg_clk` edge at which the front end has both its address and its data. The response follows at least four `clk` cycles after that edge. The next transfer is taken once the response has been accepted and the core has dropped its acknowledge.
+- The front end accepts one transfer at a time. While idle it holds awready, wready and arready high, and the three handshakes can complete in the same cycle or apart. Once either half of a write has been taken, arready is low until that write has ended. A write is executed once both its address and its data have been taken.
+- When a read is taken in the same `reg_clk` cycle as a write or as either half of one, the write is executed first and the read returns the value after the write. The read of such a pair is raised to the core when the write has ended, at the edge at which a next transfer could be taken. A read and a write on one address otherwise take effect in the order of their handshakes.
+- A write takes effect at the second `clk` edge after the `reg_clk` edge at which the front end has both its address and its data, except after a register port reset (Resets). The response follows at least four `clk` cycles after that edge. The next transfer is taken once the response has been accepted and the core has dropped its acknowledge.
 - awready, wready and arready are registered on `reg_clk`. They are low while the register port is in reset or waiting after it, and in every `reg_clk` cycle that contains a `clk` cycle in which the core is in reset. Around a core reset whose first cycle begins at `clk` edge E1 and whose last cycle ends at `clk` edge E2, the readies are low from the `reg_clk` edge at E1, or from the `reg_clk` edge one `clk` cycle before E1 when E1 falls between two `reg_clk` edges, up to the first `reg_clk` edge at or after E2. No transfer is therefore taken while the core is in reset. A transfer whose acknowledge the front end sampled before the core reset cleared it ends with the core's own response (a read returns its data with OKAY, and a write is answered OKAY although the reset then undoes it). Any other transfer raised before the reset, such as one taken at the `reg_clk` edge at E1 or one `clk` cycle before it, is answered with SLVERR after the reset without being executed.
 
 Resets
@@ -183,8 +183,12 @@ event                           outcome
 `rst_n` alone, in traffic       every lock, VOQ and counter is cleared, configuration returns to its reset values,
                                 the SRAMs are zero-filled, `sched_ready` is low until slot 3; the AXI port stalls while
                                 the core is in reset, and an access raised before the reset ends with SLVERR
-`reg_rst_n` alone, in traffic   the AXI port forgets its transfer in progress and takes none until the core is idle;
-                                configuration, counters and scheduling are not disturbed
+`reg_rst_n` alone, in traffic   the AXI port forgets a read or half a write in progress. A write whose address and data
+                                were both taken before the reset acts is still executed, without a response. The port
+                                takes no transfer until the core has dropped its acknowledge. An indirect read that the
+                                reset cut still waits for its scan position, and a transfer taken meanwhile is executed
+                                after it, up to five slots later. Configuration, counters and scheduling are not
+                                disturbed.
 an access in the first cycle    taken by the handshake as soon as its ready is high, with the usual response
 after either reset ends
 ==============================  ====================================================================================

@@ -65,7 +65,7 @@ The lane then runs a read-modify-write of word (i, o), where o is the report's o
 - phase 1: the old word is registered;
 - phase 2: the new word is written and the weight-matrix entry (i, o) is updated.
 
-With q the reported queue length, w(q) the weight from the threshold table (below), and "armed" the state of matrix entry (i, o) in phase 2:
+With q the reported queue length, w(q) the weight from the threshold table (below) as it stands in phase 2, and "armed" the state of matrix entry (i, o) in phase 2:
 
 =========  ==========================  =====================================================================
 case       weight-matrix entry         SRAM word
@@ -147,8 +147,8 @@ Commit
 A run's final matching stands in its matching registers during phase 6 of slot c = s + K. At the end of phase 6 it is copied into the commit register and the run's registers are cleared for the next run.
 
 - Phase 7: for each input i with a pair (i, o), SRAM i reads word o, and the pair is re-checked. It is kept when ENABLE is set, entry (i, o) is still armed, and the residual counters of input i and output o are zero. The result is registered.
-- Phase 8: the head length L is taken from the word (0 as 1). At the end of phase 8, for each kept pair, the residual counters of i and o are loaded with L, the lock registers with o and i, the first-cell flags are set, and matrix entry (i, o) is cleared (disarmed, not starved). The two-slot history of every input shifts, taking the kept output or nothing. The commit register is cleared, which ends the claims. PAIRS_COMMITTED counts the kept pairs and PAIRS_DROPPED the others.
-- Phase 9: each kept pair's word is written with weight 0, stamp c + 1 (the slot of the first-cell grant) and the served count plus one.
+- Phase 8: the head length L is taken from the word (0 as 1). At the end of phase 8, for each kept pair, the residual counters of i and o are loaded with L, the lock registers with o and i, the first-cell flags are set, and matrix entry (i, o) is cleared (disarmed, not starved). The two-slot history of every input shifts, taking the kept output or nothing. The commit register is cleared, which ends the claims.
+- Phase 9: each kept pair's word is written with weight 0, stamp c + 1 (the slot of the first-cell grant) and the served count plus one. At the end of phase 9 PAIRS_COMMITTED counts the kept pairs and PAIRS_DROPPED the others.
 
 Each lane writes the stamp from a register of its own beside its SRAM, which takes the next slot number at the end of phase 8 and so holds c + 1 in phase 9 and the slot number itself in phase 2. A second lane register takes that value when the slot counter steps and serves the scanner's age test, and the ingest's restamp choice is registered at the end of phase 1 for the write of phase 2. None of them changes a word or a mark: each equals the central value in every cycle that uses it, which the lane's assertions hold. They keep the slot counter and the matrix rows, which lie across the die, out of the cycles that end at an SRAM write port or at the age test.
 - At the edge that begins phase 0 of slot c + 1 the output registers take the locks (below), six cycles after the final accept was registered.

@@ -23,7 +23,7 @@ The commits after 5222319 work towards release 1.1, which is not signed off yet.
 | scan | 16 chains within 10% | 16 chains of 862 or 863 flip-flops, each shifted whole in simulation |
 | port budgets | 360, 320, 440 and 640 ps | met, every port register within 8.8 ps (`clk`) and 9.4 ps (`reg_clk`) of its tree's mean arrival at SS |
 | layers | signals M1 to M7, pins M4 to M7 | met, no signal wire on M8 or M9 |
-| DRC and LVS | no error class beyond a stock block's | pass, SRAMs as black boxes |
+| DRC and LVS | no error class beyond a stock block's | pass on the 69 of 345 windows that sign-off's DRC checks, SRAMs as black boxes |
 | static IR drop | 2.5% per rail with 0.9 mW per SRAM | 1.69% on VDD, 0.89% on VSS, at 164.2 mW |
 
 The documents are in doc/: the specification, the interface, scan, BIST, verification, the design review, and the integration notes, which describe the hand-off views and list the known limitations. The release notes are in doc/ too, and the runs are recorded in runs/.
