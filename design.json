@@ -13,6 +13,7 @@
     "rtl/xbs_round_robin.sv",
     "rtl/xbs_max_key_filter.sv",
     "rtl/xbs_count_ones.sv",
+    "rtl/xbs_starvation_guard.sv",
     "rtl/xbs_subscheduler.sv",
     "rtl/xbs_slot_timer.sv",
     "rtl/xbs_weight_matrix.sv",

@@ -152,3 +152,43 @@ The sections changed since the second reading (the claim registers in Claims, th
      - Slot change before an age test. In phase 11 of slot 41 (m = 1) the scanner reads word 13, and the test in phase 0 of slot 42 uses the bound loaded at the end of phase 11 from the next slot number, 42. With stamp 37 and STARVE_LIMIT 4 the age is 5, and the entry is marked in phase 1 when it is armed and unclaimed in phases 0 and 1. Holds.
      - None needed.
      - run `starvation` (stamp a, STARVE_LIMIT 4, tested in phase 0 of slot a + 5)
+
+Fourth reading
+--------------
+
+Two faults of the matching were found with legal traffic at SUBSCHEDULERS = 1 and 3, and the reference model had them too (U1, U2). The specification changed in Matching (Masks, Round-robin pointers) and in the Starvation guard, and the changed sections were read by a reviewer who had only the requirements and the specification and who worked U1 and U2 through them before hunting for new faults. U3 to U5 are that reviewer's findings, and the specification was changed for each. The masks of U3 replace the claim masks that T7 and T8 describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - U1
+     - high
+     - K = 1, STARVE_LIMIT 0xFFFF. Inputs 2 and 11 each keep a backlog of 6-cell packets for output 30. Input 2 wins in slot 6, and in slot 5 the run for slot 7 reads the residual counters before that commit loads them, accepts (11,30), moves the grant pointer of 30 to 12 and is dropped at the re-check. From pointer 12 input 2 wins again in slot 12, and so on, so input 11 is never served. One input with equal VOQs to two idle outputs serves one of them alike.
+     - One set of pointers serves every sub-scheduler, and it moves only at the commit, one past each kept pair.
+     - run `ties` (two and four inputs on one output, one input to two and four outputs, at STARVE_LIMIT 0xFFFF and 256), at K = 1 and in `make bench_k2` and `make bench_k3`
+   * - U2
+     - high
+     - STARVE_LIMIT 256. VOQ (5,9) holds a one-cell packet at a time, input 5 has backlogged VOQs to the 31 other outputs, every other input one to output 9, with packets of 1 to 32 cells. (5,9) is marked starved and keeps key 31, but input 5 and output 9 come free in different slots and each is matched again at once, so (5,9) is served 0 to 2 times in 10,000 slots.
+     - The guard reserves the input and output of one starved VOQ at a time, passed in a fixed circular order, and the specification states the bounds.
+     - run `starved_voq` (STARVE_LIMIT 256 with 1 to 32 cells, STARVE_LIMIT 0 with 1 to 8 cells), at K = 1 and in `make bench_k2` and `make bench_k3`
+   * - U3
+     - high
+     - K = 1, STARVE_LIMIT 0xFFFF, inputs 3, 8 and 13 with 2-cell packets on output 30. The run for slot 7 accepts (8,30) at its first C0, reading the counters before the commit of (3,30) for slot 6, and the pair is dropped in slot 6. At phase 6 of slot 6 the next run still sees (8,30) claimed, so 13 wins. Grants run 3, 13, 3, 13 and input 8 is never served although the pointers move only at the commit. At K = 2 and 3 two of four inputs with 3-cell packets are never served.
+     - Every uncommitted pair masks its input and output in every run, the final matching awaiting commit included, and accepts of one cycle are resolved by target slot per input and per output. The re-check then drops a pair only when ENABLE was cleared or the VOQ was emptied.
+     - run `ties` (three inputs with 2-cell packets on one output, and the grant-order check of the other cases at K = 1 to 3)
+   * - U4
+     - low
+     - A VOQ marked while another holds the reservation waits for that holder first. (19,9) is marked in slot 5321 while (18,9) holds it, and is granted in slot 5364, 43 slots after the mark with no other starved VOQ, against a stated (S + 1)(L + 2K + 7) = 41.
+     - The bound counts the holder at the mark: (S + 2)(L + 2K + 7).
+     - run `starved_voq` (checks every wait against the bound)
+   * - U5
+     - low
+     - STARVE_LIMIT 0xFFFE. Each word is tested every five slots, so the one to four slots in which the age exceeds a limit above 0xFFFA can all be passed over, and the mark comes up to 2^16 slots later than stated.
+     - The bounds are stated for STARVE_LIMIT up to 0xFFFA, and the specification says what happens above.
+     - not covered by a run

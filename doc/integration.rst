@@ -151,4 +151,4 @@ Known limitations
 - At K = 2 the design missed placed timing by 68 ps and is not the build of record (run 01).
 - A core reset shorter than four `clk` cycles is outside the specification, and the RTL's own assertions of the sub-scheduler fire after one of one or two cycles.
 - Two terms of the starvation scanner are redundant with each other, which is why two mutants survive (Oolite-XBS verification).
-- A new run's first iteration does not see the commit of the run before it, so at K = 1 the re-check drops about as many pairs as it keeps in the saturated workload, which still gives 28.7 pairs per slot.
+- The starvation guard reserves the input and output of one starved VOQ at a time. Its bound in the specification grows with the number of VOQs starved at once, to about 78,000 slots with all 1,024 starved, 63-cell packets and K = 3. With STARVE_LIMIT from 0xFFFB to 0xFFFE a VOQ can be marked up to 2^16 slots late.

@@ -125,7 +125,7 @@ offset   name               access  contents
 0x004    CTRL               RW      bit 0 ENABLE (reset 1); bit 1 BIST_START (write 1 to start, reads 0)
 0x008    STATUS             RO      bit 0 READY, bit 1 DRAINED, bit 2 BIST_BUSY, bit 3 BIST_DONE, bit 4 INIT_BUSY
 0x00C    BIST_FAIL          RO      bit m set when SRAM m failed the last BIST
-0x010    STARVE_LIMIT       RW      bits 15:0, age in slots past which an armed VOQ is starved (reset 256)
+0x010    STARVE_LIMIT       RW      bits 15:0, age in slots past which an armed VOQ is starved (reset 256, 0xFFFF turns the guard off)
 0x014    THRESHOLDS_LO      RW      T1 in bits 3:0 to T8 in bits 31:28 (reset 0x8765_4321)
 0x018    THRESHOLDS_HI      RW      T9 in bits 3:0 to T15 in bits 27:24 (reset 0x0FED_CBA9)
 0x020    PAIRS_COMMITTED    RO      pairs kept by commit (first-cell grants)

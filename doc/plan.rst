@@ -1,7 +1,7 @@
 Oolite-XBS specification
 ========================
 
-Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric. Every slot of 12 core cycles (9.6 ns at 1.25 GHz) it sets the 32x32 crossbar for one 256-byte cell time. Matching is packet-mode iterative longest-queue-first: the queue-length (QL) metric with the iterative search (IS) heuristic and round-robin contention resolution, as described in "A Comparison of Input Queuing Cell Switch Architectures", Section IV (subsections A and B, and Table I for iLQF). Outputs grant the heaviest eligible request, inputs accept the heaviest grant, and round-robin pointers break ties. A matched pair stays locked until the last cell of its packet has crossed. A guard against starvation gives every VOQ that has waited past a set number of slots the top weight.
+Oolite-XBS is the crossbar scheduler of a 32-port chassis fabric. Every slot of 12 core cycles (9.6 ns at 1.25 GHz) it sets the 32x32 crossbar for one 256-byte cell time. Matching is packet-mode iterative longest-queue-first: the queue-length (QL) metric with the iterative search (IS) heuristic and round-robin contention resolution, as described in "A Comparison of Input Queuing Cell Switch Architectures", Section IV (subsections A and B, and Table I for iLQF). Outputs grant the heaviest eligible request, inputs accept the heaviest grant, and round-robin pointers break ties. A matched pair stays locked until the last cell of its packet has crossed. A guard against starvation gives every VOQ that has waited past a set number of slots the top weight, and reserves the input and output of one such VOQ at a time until it is served.
 
 The block is one flat level, `xbs`, in ASAP7. It holds 32 single-port SRAMs (`fakeram_32x46`), one per input, with one 46-bit word per output. Ports and registers are specified in the interface document (doc/interface.rst); this document describes how the block works, cycle by cycle, and how it is built.
 
@@ -119,7 +119,7 @@ Iteration
 Iteration j of a run occupies the four cycles from 4j after the run's start (C0 to C3). With c the slot in which C0 falls and T the run's target slot, the distance is d = T - c (1 to K + 1).
 
 C0, requests and grant candidates
-  Pair (i, o) requests when ENABLE is set, entry (i, o) is armed, the VOQ is not claimed (below), input i and output o are not matched in this run, and input i and output o are free at the target slot: their residual counters are below d. For each output the grant candidates are the requesting inputs whose key equals the largest key among its requests. Candidates and that largest key are registered.
+  Pair (i, o) requests when ENABLE is set, entry (i, o) is armed, input i and output o are not matched in any run's matching (Masks, below), input i and output o are free at the target slot (their residual counters are below d), and the starvation guard reserves either both or neither of input i and output o. For each output the grant candidates are the requesting inputs whose key equals the largest key among its requests. Candidates and that largest key are registered.
 
 C1, grant
   Each output grants the first candidate at or after its grant pointer, in circular order. The grant (valid, input, key) is registered.
@@ -128,18 +128,27 @@ C2, accept candidates
   For each input the accept candidates are the outputs that granted it with the largest key among those grants. They are registered.
 
 C3, accept and mask update
-  Each input accepts the first candidate at or after its accept pointer. An accept is dropped when a run with an earlier target slot accepts the same VOQ in the same cycle. The kept accepts are written into the run's matching, which masks their inputs and outputs from the next iteration on. In iteration 0 only, each kept accept (i, o) moves the grant pointer of o to i + 1 and the accept pointer of i to o + 1 (modulo 32).
+  Each input accepts the first candidate at or after its accept pointer. An accept is dropped when a run with an earlier target slot accepts a pair with the same input or the same output in the same cycle. The kept accepts are written into the run's matching, which masks their inputs and outputs in every run from the next iteration on.
 
-Each sub-scheduler has its own 32 grant pointers and 32 accept pointers, all zero after the core reset. An iteration takes exactly four cycles, from the C0 that reads the matrix to the edge at which its accepts mask the next iteration.
+An iteration takes exactly four cycles, from the C0 that reads the matrix to the edge at which its accepts mask the next iteration.
 
-Claims
-~~~~~~
+Round-robin pointers
+~~~~~~~~~~~~~~~~~~~~
 
-A VOQ is claimed while any run's matching holds it, or while the commit register holds it (phases 7 and 8). Every run masks claimed VOQs at C0, so a VOQ that one run accepted is not requested by another from the next iteration on, until it is committed (and disarmed) or dropped. Accepts in one cycle are resolved by target slot as above. Overlapping runs therefore never match one VOQ twice.
+One set of 32 grant pointers (one for each output) and 32 accept pointers (one for each input) serves every sub-scheduler. All are zero after the core reset and are kept through BIST. They move only at the commit: at the end of phase 8, for each kept pair (i, o), the grant pointer of o is set to i + 1 and the accept pointer of i to o + 1 (modulo 32), whichever iteration accepted the pair. C1 and C3 read the pointers as they stand in their cycle.
 
-Inputs and outputs that another run has matched but not yet committed are not masked. A pair that collides with such a commit is dropped at the re-check.
+A pair that the re-check drops therefore moves no pointer, and an input or output that lost a tie only to such a pair keeps its turn.
 
-The other runs' claims reach a run's requests from registers loaded with the next state of their matchings. The run's own matching is decoded in place, because at its first C0 it still holds the previous run's final matching, whose VOQs must stay masked until the commit register takes them. From the second C0 on, the run's own claims lie on inputs that it has matched, which are masked anyway. At K = 1 there are no other runs, so only the decode remains.
+Ties rotate. Take n VOQs of equal key on one output, each backlogged and alone on its input, or n VOQs of equal key on one input, each alone on its output. Their first-cell grants then follow the circular order of the pointer, one each in every n grants of that output or input, at every K. A pointer can pass over a contender that was matched elsewhere in the same slot. A VOQ that loses that way too often becomes starved and is served by the guard (Starvation guard).
+
+Masks
+~~~~~
+
+Every pair that a run has accepted and that is not yet committed masks its input and its output in every run, from the next C0 until its commit. At the first C0 of a run the run's own registers still hold the final matching of the run just ended, whose commit loads the residual counters only at the end of phase 8, so those inputs and outputs stay masked too. In the next iteration the residual counters show them, and an input or output whose packet ends in time can be matched again. Accepts in one cycle are resolved by target slot as above. Overlapping runs therefore never match one VOQ twice, and a run never matches an input or output that an earlier commit will lock. A pair can still be dropped at the re-check when ENABLE was cleared or the VOQ was emptied in the meantime.
+
+Each run registers its open masks in the cycle before C0 from the next state of every run's matching and of the free test, so that the requests start from flip-flops.
+
+A VOQ is claimed while any run's matching holds it, or while the commit register holds it (phases 7 and 8). The starvation scanner does not mark a claimed VOQ.
 
 Commit
 ------
@@ -147,7 +156,7 @@ Commit
 A run's final matching stands in its matching registers during phase 6 of slot c = s + K. At the end of phase 6 it is copied into the commit register and the run's registers are cleared for the next run.
 
 - Phase 7: for each input i with a pair (i, o), SRAM i reads word o, and the pair is re-checked. It is kept when ENABLE is set, entry (i, o) is still armed, and the residual counters of input i and output o are zero. The result is registered.
-- Phase 8: the head length L is taken from the word (0 as 1). At the end of phase 8, for each kept pair, the residual counters of i and o are loaded with L, the lock registers with o and i, the first-cell flags are set, and matrix entry (i, o) is cleared (disarmed, not starved). The two-slot history of every input shifts, taking the kept output or nothing. The commit register is cleared, which ends the claims.
+- Phase 8: the head length L is taken from the word (0 as 1). At the end of phase 8, for each kept pair, the residual counters of i and o are loaded with L, the lock registers with o and i, the first-cell flags are set, and matrix entry (i, o) is cleared (disarmed, not starved). The two-slot history of every input shifts, taking the kept output or nothing. The round-robin pointers move for the kept pairs. The commit register is cleared, which ends the claims.
 - Phase 9: each kept pair's word is written with weight 0, stamp c + 1 (the slot of the first-cell grant) and the served count plus one. At the end of phase 9 PAIRS_COMMITTED counts the kept pairs and PAIRS_DROPPED the others.
 
 Each lane writes the stamp from a register of its own beside its SRAM, which takes the next slot number at the end of phase 8 and so holds c + 1 in phase 9 and the slot number itself in phase 2. A second lane register takes that value when the slot counter steps and serves the scanner's age test, and the ingest's restamp choice is registered at the end of phase 1 for the write of phase 2. None of them changes a word or a mark: each equals the central value in every cycle that uses it, which the lane's assertions hold. They keep the slot counter and the matrix rows, which lie across the die, out of the cycles that end at an SRAM write port or at the age test.
@@ -168,7 +177,21 @@ One matching of up to 32 pairs is committed every slot at any K. A single backlo
 Starvation guard
 ----------------
 
-Scanner i reads word 7m + x of SRAM i at the scan positions above. In the next cycle it compares the age (the current slot number minus the stamp, modulo 2^16) with STARVE_LIMIT and registers the result, and in the cycle after that it marks entry (i, o) starved. The mark is made when the age exceeds STARVE_LIMIT and, in both of these cycles, the entry is armed and the VOQ is not claimed. The test is split over two cycles because the SRAM's read data arrives too late in its cycle for the matrix update. The bound of the age test is registered from the next slot number and the next STARVE_LIMIT, so the compare uses the values of its own cycle and starts from flip-flops. Marks therefore fall in phases 3, 5, 6, 7, 8, 0 and 1, never together with an ingest write, and a mark in phase 8 never meets a commit's clear, because the commit register claims its VOQ. A mark stays until the VOQ is disarmed. A starved VOQ takes the top key, ties with every other starved VOQ, and is served within a few rounds of round-robin, long before the 16-bit age could wrap.
+Scanner i reads word 7m + x of SRAM i at the scan positions above. In the next cycle it compares the age (the current slot number minus the stamp, modulo 2^16) with STARVE_LIMIT and registers the result, and in the cycle after that it marks entry (i, o) starved. The mark is made when the age exceeds STARVE_LIMIT and, in both of these cycles, the entry is armed and the VOQ is not claimed. The test is split over two cycles because the SRAM's read data arrives too late in its cycle for the matrix update. The bound of the age test is registered from the next slot number and the next STARVE_LIMIT, so the compare uses the values of its own cycle and starts from flip-flops. Marks therefore fall in phases 3, 5, 6, 7, 8, 0 and 1, never together with an ingest write, and a mark in phase 8 never meets a commit's clear, because the commit register claims its VOQ. A mark stays until the VOQ is disarmed.
+
+A starved VOQ takes the top key and ties with every other starved VOQ. The key alone cannot serve it in packet mode, because a pair requests only when its input and its output are free at the same target slot, and each of them is matched again as soon as it is free. The guard therefore also reserves, for one starved VOQ at a time, its input and its output.
+
+The reservation is a register (valid, input i*, output o*). While it is valid, a pair whose input is i* or whose output is o*, but not both, does not request. Input i* and output o* then finish the packets already committed or matched on them, stay free, and (i*, o*) is the only request that either of them sees, so it is granted and accepted in the first iteration that finds both free. Every other pair, starved or not, is matched as usual.
+
+The reservation passes among the starved VOQs in a fixed circular order, output-major: VOQ (i, o) comes after (i - 1, o), and (0, o + 1) after (31, o). While the register is empty, a search looks at one output o in each cycle, as the starved flags stand in that cycle. It takes the first starved entry (i, o) with i at or above its start input, and the register holds that VOQ from the next edge. If there is none, the search moves on to output o + 1 with start input 0. The holder releases the reservation at the edge that ends the first cycle in which its entry is no longer starved (served, emptied by a report, or cleared by BIST), and the search goes on from (i* + 1, o*). The core reset empties the register and starts the search at (0, 0).
+
+Bounds, with L the longest packet (head length) that the neighbor sends, at most 63 cells:
+
+- A VOQ that takes the reservation in slot S gets its first-cell grant by slot S + L + 2K + 3. Its input and output each finish at most the packet in progress and one committed by a run already in flight when the reservation is taken, and the first run that finds both free matches the pair.
+- A VOQ that is starved takes the reservation before the search passes its place again. Before it, the VOQ that holds the reservation at its mark and at most each other VOQ starved in the meantime take it once. With S such other VOQs, each holding it for at most L + 2K + 3 slots and the search taking at most three slots between holders, the VOQ is served within (S + 2)(L + 2K + 7) slots of its mark.
+- A VOQ is marked within STARVE_LIMIT + 6 slots of its stamp (the slot of its last first-cell grant or of its arming), so an armed VOQ gets a first-cell grant within STARVE_LIMIT + 6 + (S + 2)(L + 2K + 7) slots of its stamp.
+
+These bounds hold for STARVE_LIMIT from 0 to 0xFFFA. Each word is tested every five slots, so with a limit from 0xFFFB to 0xFFFE the test can pass over the one to four slots in which the age exceeds the limit before it wraps, and the mark can come up to 2^16 slots later. STARVE_LIMIT 0xFFFF turns the guard off. Once made, a mark stays until the VOQ is disarmed, however long it then waits.
 
 `sched_ready` and initialization
 --------------------------------

@@ -15,6 +15,8 @@ module xbs_commit (
   output logic [31:0]       kept,
   output logic [31:0][5:0]  input_residual,
   output logic [31:0][5:0]  output_residual,
+  output logic [31:0][4:0]  grant_pointer,
+  output logic [31:0][4:0]  accept_pointer,
   output logic [255:0]      grant_data,
   output logic [191:0]      select_data,
   output logic              drained,
@@ -78,6 +80,7 @@ module xbs_commit (
   // phase 8 locks
   logic [31:0][31:0] taken_by;
   logic [31:0]       output_take;
+  logic [31:0][4:0]  taken_input;
   logic [31:0][5:0]  output_length;
 
   always_comb begin
@@ -88,6 +91,7 @@ module xbs_commit (
         output_length[o] = output_length[o] | head_length[i] & {6{taken_by[o][i]}};
       end
       output_take[o] = |taken_by[o];
+      taken_input[o] = index_of(taken_by[o]);
     end
   end
 
@@ -108,7 +112,33 @@ module xbs_commit (
         lock_output[k] <= commit_output[k];
       end
       if (output_take[k]) begin
-        lock_input[k] <= index_of(taken_by[k]);
+        lock_input[k] <= taken_input[k];
+      end
+    end
+  end
+
+  // round-robin pointers of every sub-scheduler, one past each kept pair
+  logic pointer_clk;
+
+  xbs_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (phase[8] | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    for (int k = 0; k < 32; k++) begin
+      if (core_reset) begin
+        grant_pointer[k] <= '0;
+        accept_pointer[k] <= '0;
+      end else begin
+        if (output_take[k]) begin
+          grant_pointer[k] <= taken_input[k] + 5'd1;
+        end
+        if (kept[k]) begin
+          accept_pointer[k] <= commit_output[k] + 5'd1;
+        end
       end
     end
   end

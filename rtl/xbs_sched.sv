@@ -235,30 +235,38 @@ module xbs_sched #(
   logic [K-1:0][31:0][31:0] accept;
   logic [K-1:0][31:0]      accept_lost;
   logic [K-1:0][1:0]       run_slot;
-  logic [K-1:0][31:0][31:0] next_claim;
-  logic [K-1:0][31:0][31:0] other_claimed;
+  logic [K-1:0][31:0]      next_matched;
+  logic [K-1:0][31:0]      next_output_matched;
+  logic [K-1:0][31:0]      other_input_matched;
+  logic [K-1:0][31:0]      other_output_matched;
   logic [31:0]             scan_claimed;
   logic [31:0]             mark_claimed;
   logic [31:0][5:0]        input_residual;
   logic [31:0][5:0]        output_residual;
+  logic [31:0]             next_reserved_input;
+  logic [31:0]             next_reserved_output;
+  logic [31:0][4:0]        grant_pointer;
+  logic [31:0][4:0]        accept_pointer;
 
-  // the other runs' claims, registered from their next state
-  if (K == 1) begin : g_single
-    assign other_claimed = '0;
-  end else begin : g_claims
-    logic [K-1:0][31:0][31:0] next_other_claimed;
+  xbs_starvation_guard u_guard (
+    .clk                  (clk),
+    .core_reset           (core_reset),
+    .starved              (starved),
+    .next_reserved_input  (next_reserved_input),
+    .next_reserved_output (next_reserved_output)
+  );
 
-    always_comb begin
-      for (int k = 0; k < K; k++) begin
-        next_other_claimed[k] = '0;
-        for (int j = 0; j < K; j++) begin
-          if (j != k) next_other_claimed[k] = next_other_claimed[k] | next_claim[j];
+  // the other runs' matchings, which each run registers into its open masks
+  always_comb begin
+    for (int k = 0; k < K; k++) begin
+      other_input_matched[k] = '0;
+      other_output_matched[k] = '0;
+      for (int j = 0; j < K; j++) begin
+        if (j != k) begin
+          other_input_matched[k] = other_input_matched[k] | next_matched[j];
+          other_output_matched[k] = other_output_matched[k] | next_output_matched[j];
         end
       end
-    end
-
-    always_ff @(posedge clk) begin
-      other_claimed <= next_other_claimed;
     end
   end
 
@@ -274,14 +282,25 @@ module xbs_sched #(
     end
   end
 
-  // an accept gives way to a run of earlier target that takes the same voq
+  // an accept gives way to a run of earlier target that takes the same input or output
+  logic [K-1:0][31:0] output_accepted;
+
+  always_comb begin
+    for (int a = 0; a < K; a++) begin
+      output_accepted[a] = '0;
+      for (int i = 0; i < 32; i++) begin
+        output_accepted[a] = output_accepted[a] | accept[a][i];
+      end
+    end
+  end
+
   always_comb begin
     accept_lost = '0;
     for (int b = 0; b < K; b++) begin
       for (int a = 0; a < K; a++) begin
         if (run_slot[a] > run_slot[b]) begin
           for (int i = 0; i < 32; i++) begin
-            accept_lost[b][i] = accept_lost[b][i] | |(accept[a][i] & accept[b][i]);
+            accept_lost[b][i] = accept_lost[b][i] | |accept[a][i] | |(accept[b][i] & output_accepted[a]);
           end
         end
       end
@@ -293,24 +312,30 @@ module xbs_sched #(
       .SUBSCHEDULERS (K),
       .INDEX         (k)
     ) u_subscheduler (
-      .clk             (clk),
-      .core_reset      (core_reset),
-      .scan_en         (scan_en),
-      .phase           (phase),
-      .slot_mod_k      (slot_mod_k),
-      .enable          (cfg_enable),
-      .armed           (armed),
-      .starved         (starved),
-      .weight          (weight),
-      .other_claimed   (other_claimed[k]),
-      .input_residual  (input_residual),
-      .output_residual (output_residual),
-      .accept_lost     (accept_lost[k]),
-      .accept          (accept[k]),
-      .run_slot        (run_slot[k]),
-      .matched         (matched[k]),
-      .matched_output  (matched_output[k]),
-      .next_claim      (next_claim[k])
+      .clk                  (clk),
+      .core_reset           (core_reset),
+      .scan_en              (scan_en),
+      .phase                (phase),
+      .slot_mod_k           (slot_mod_k),
+      .enable               (cfg_enable),
+      .armed                (armed),
+      .starved              (starved),
+      .weight               (weight),
+      .other_input_matched  (other_input_matched[k]),
+      .other_output_matched (other_output_matched[k]),
+      .input_residual       (input_residual),
+      .output_residual      (output_residual),
+      .accept_lost          (accept_lost[k]),
+      .next_reserved_input  (next_reserved_input),
+      .next_reserved_output (next_reserved_output),
+      .grant_pointer        (grant_pointer),
+      .accept_pointer       (accept_pointer),
+      .accept               (accept[k]),
+      .run_slot             (run_slot[k]),
+      .matched              (matched[k]),
+      .matched_output       (matched_output[k]),
+      .next_matched         (next_matched[k]),
+      .next_output_matched  (next_output_matched[k])
     );
   end
 
@@ -347,6 +372,8 @@ module xbs_sched #(
     .kept            (kept),
     .input_residual  (input_residual),
     .output_residual (output_residual),
+    .grant_pointer   (grant_pointer),
+    .accept_pointer  (accept_pointer),
     .grant_data      (grant_data),
     .select_data     (select_data),
     .drained         (drained),

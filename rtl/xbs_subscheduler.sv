@@ -11,15 +11,21 @@ module xbs_subscheduler #(
   input  logic [31:0][31:0]      armed,
   input  logic [31:0][31:0]      starved,
   input  logic [31:0][31:0][3:0] weight,
-  input  logic [31:0][31:0]      other_claimed,
+  input  logic [31:0]            other_input_matched,
+  input  logic [31:0]            other_output_matched,
   input  logic [31:0][5:0]       input_residual,
   input  logic [31:0][5:0]       output_residual,
   input  logic [31:0]            accept_lost,
+  input  logic [31:0]            next_reserved_input,
+  input  logic [31:0]            next_reserved_output,
+  input  logic [31:0][4:0]       grant_pointer,
+  input  logic [31:0][4:0]       accept_pointer,
   output logic [31:0][31:0]      accept,
   output logic [1:0]             run_slot,
   output logic [31:0]            matched,
   output logic [31:0][4:0]       matched_output,
-  output logic [31:0][31:0]      next_claim
+  output logic [31:0]            next_matched,
+  output logic [31:0]            next_output_matched
 );
 
   function automatic logic [4:0] index_of(input logic [31:0] one_hot);
@@ -42,14 +48,12 @@ module xbs_subscheduler #(
 
   // run position
   logic       own_slot;
-  logic       first_accept;
   logic [2:0] slot_sum;
   logic [1:0] slot_offset;
   logic [1:0] next_run_slot;
   logic [2:0] next_distance;
 
   assign own_slot = slot_mod_k == 2'(INDEX);
-  assign first_accept = own_slot & phase[9];
 
   assign slot_sum = 3'(slot_mod_k) + 3'(SUBSCHEDULERS - INDEX);
   assign slot_offset = 2'(slot_sum >= 3'(SUBSCHEDULERS) ? slot_sum - 3'(SUBSCHEDULERS) : slot_sum);
@@ -95,28 +99,26 @@ module xbs_subscheduler #(
   end
 
   // C0 requests
-  // The open masks are registered from the next state of the matching and of the free test,
-  // so that the run-start flag does not fan out to every request in the request cycle.
+  // The open masks are registered from the next state of every run's matching, of the free test and
+  // of the reservation. At the first C0 of a run the matching still holds the previous run's final
+  // matching, which stays masked. The reserved input is open only to the reserved output, whose
+  // candidates bypass the key filter.
   logic [31:0] output_matched;
-  logic [31:0] next_matched;
-  logic [31:0] next_output_matched;
+  logic [31:0] input_idle;
+  logic [31:0] output_idle;
   logic [31:0] input_open;
+  logic [31:0] input_reserved;
   logic [31:0] output_open;
+  logic [31:0] output_reserved;
+
+  assign input_idle = ~next_matched & ~other_input_matched & next_input_free;
+  assign output_idle = ~next_output_matched & ~other_output_matched & next_output_free;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 32; k++) begin
-      input_open[k] <= ~(next_matched[k] & ~next_run_start) & next_input_free[k];
-      output_open[k] <= ~(next_output_matched[k] & ~next_run_start) & next_output_free[k];
-    end
-  end
-
-  // own claims by decode, for the first C0 of a run, where the matching still holds the previous run's
-  logic [31:0][31:0] own_claimed;
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      own_claimed[i] = {32{matched[i]}} & (32'd1 << matched_output[i]);
-    end
+    input_open <= input_idle & ~next_reserved_input;
+    input_reserved <= input_idle & next_reserved_input;
+    output_open <= output_idle & ~next_reserved_output;
+    output_reserved <= output_idle & next_reserved_output;
   end
 
   logic [31:0][31:0] grant_candidate;
@@ -124,6 +126,7 @@ module xbs_subscheduler #(
 
   for (genvar o = 0; o < 32; o++) begin : g_request
     logic [31:0]      request;
+    logic [31:0]      reserved_request;
     logic [31:0]      starved_request;
     logic [31:0][3:0] weight_request;
     logic [31:0]      candidate;
@@ -133,7 +136,8 @@ module xbs_subscheduler #(
     logic [4:0]       max_key_q;
 
     for (genvar i = 0; i < 32; i++) begin : g_input
-      assign request[i] = armed[i][o] & ~other_claimed[i][o] & ~own_claimed[i][o] & input_open[i];
+      assign request[i] = armed[i][o] & input_open[i];
+      assign reserved_request[i] = armed[i][o] & input_reserved[i];
       assign starved_request[i] = starved[i][o];
       assign weight_request[i] = weight[i][o];
     end
@@ -153,9 +157,10 @@ module xbs_subscheduler #(
       .gated_clk   (gated_clk)
     );
 
+    // a reserved output's only candidate is the reserved input, whose VOQ is starved
     always_ff @(posedge gated_clk) begin
-      candidate_q <= candidate & {32{enable & output_open[o]}};
-      max_key_q <= max_key;
+      candidate_q <= candidate & {32{enable & output_open[o]}} | reserved_request & {32{enable & output_reserved[o]}};
+      max_key_q <= output_reserved[o] ? 5'd31 : max_key;
     end
 
     assign grant_candidate[o] = candidate_q;
@@ -163,7 +168,6 @@ module xbs_subscheduler #(
   end
 
   // C1 grants
-  logic [31:0][4:0]  grant_pointer;
   logic [31:0][31:0] grant_choice;
   logic              grant_clk;
   logic [31:0]       grant_valid;
@@ -241,7 +245,6 @@ module xbs_subscheduler #(
   end
 
   // C3 accepts
-  logic [31:0][4:0]  accept_pointer;
   logic [31:0]       kept;
   logic [31:0][31:0] kept_choice;
   logic [31:0]       output_taken;
@@ -286,43 +289,6 @@ module xbs_subscheduler #(
     for (int i = 0; i < 32; i++) begin
       if (accept_cycle && kept[i]) begin
         matched_output[i] <= index_of(accept[i]);
-      end
-    end
-  end
-
-  // claims after the next edge, for the other runs' request masks
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      if (accept_cycle && kept[i]) begin
-        next_claim[i] = {32{next_matched[i]}} & accept[i];
-      end else begin
-        next_claim[i] = {32{next_matched[i]}} & (32'd1 << matched_output[i]);
-      end
-    end
-  end
-
-  // pointers move in the first iteration only
-  logic pointer_clk;
-
-  xbs_clock_gate u_pointer_gate (
-    .clk         (clk),
-    .enable      (first_accept | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (pointer_clk)
-  );
-
-  always_ff @(posedge pointer_clk) begin
-    for (int k = 0; k < 32; k++) begin
-      if (core_reset) begin
-        grant_pointer[k] <= '0;
-        accept_pointer[k] <= '0;
-      end else begin
-        if (output_taken[k]) begin
-          grant_pointer[k] <= grant_input[k] + 5'd1;
-        end
-        if (kept[k]) begin
-          accept_pointer[k] <= index_of({accept[k][30:0], accept[k][31]});
-        end
       end
     end
   end

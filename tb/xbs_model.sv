@@ -116,7 +116,14 @@ package xbs_model_pkg;
     bit [4:0] gi[3][N];
     bit [4:0] gk[3][N];
     bit [31:0] acand[3][N];
-    bit [4:0] gptr[3][N], aptr[3][N];
+
+    // round-robin pointers, one set for every sub-scheduler
+    bit [4:0] gptr[N], aptr[N];
+
+    // starvation guard: the reserved VOQ, and the search while there is none
+    bit res_v;
+    int res_in, res_out;
+    int search_out, search_from;
 
     // commit
     bit cv[N];
@@ -283,6 +290,11 @@ package xbs_model_pkg;
       scan_addr = 0;
       stale_v = 0;
       stale_addr = 0;
+      res_v = 0;
+      res_in = 0;
+      res_out = 0;
+      search_out = 0;
+      search_from = 0;
       for (int i = 0; i < N; i++) begin
         port_reg[i] = '{default: 0};
         hold_reg[i] = '{default: 0};
@@ -303,13 +315,13 @@ package xbs_model_pkg;
           weight[i][o] = 0;
           starved[i][o] = 0;
         end
+        gptr[i] = 0;
+        aptr[i] = 0;
         for (int k = 0; k < 3; k++) begin
           mv[k][i] = 0;
           gv[k][i] = 0;
           cand[k][i] = 0;
           acand[k][i] = 0;
-          gptr[k][i] = 0;
-          aptr[k][i] = 0;
         end
       end
     endfunction
@@ -695,8 +707,36 @@ package xbs_model_pkg;
       bit acc_v[3][N];
       bit [4:0] acc_o[3][N];
       bit [31:0] cleared;
+      bit res_v_next;
+      int res_in_next, res_out_next, search_out_next, search_from_next;
 
       for (int i = 0; i < N; i++) claim[i] = claims(i);
+
+      // starvation guard, from the starved flags as they stand in this cycle
+      res_v_next = res_v;
+      res_in_next = res_in;
+      res_out_next = res_out;
+      search_out_next = search_out;
+      search_from_next = search_from;
+      if (res_v) begin
+        if (!starved[res_in][res_out]) begin
+          res_v_next = 0;
+          search_out_next = res_out;
+          search_from_next = res_in + 1;
+        end
+      end else begin
+        int found = -1;
+        for (int i = N - 1; i >= search_from; i--)
+          if (starved[i][search_out]) found = i;
+        if (found >= 0) begin
+          res_v_next = 1;
+          res_in_next = found;
+          res_out_next = search_out;
+        end else begin
+          search_out_next = (search_out + 1) % N;
+          search_from_next = 0;
+        end
+      end
 
       execute_accesses();
 
@@ -806,19 +846,20 @@ package xbs_model_pkg;
         case (sub)
           0: begin
             bit [31:0] in_m = 0, out_m = 0;
-            // a run that starts now begins empty, though its registers still hold the matching to commit
-            if (off != 0)
+            // every run's matching, and at a run's start the final matching that its registers still hold
+            for (int k2 = 0; k2 < K; k2++)
               for (int i = 0; i < N; i++)
-                if (mv[k][i]) begin
+                if (mv[k2][i]) begin
                   in_m[i] = 1;
-                  out_m[mo[k][i]] = 1;
+                  out_m[mo[k2][i]] = 1;
                 end
             for (int o = 0; o < N; o++) begin
               int best = -1;
               bit [31:0] mask = 0;
               if (enable && !out_m[o] && int'(rout[o]) < d) begin
                 for (int i = 0; i < N; i++) begin
-                  if (weight[i][o] != 0 && !claim[i][o] && !in_m[i] && int'(rin[i]) < d) begin
+                  if (weight[i][o] != 0 && !in_m[i] && int'(rin[i]) < d &&
+                      (res_v && res_in == i) == (res_v && res_out == o)) begin
                     int kv = key(i, o);
                     if (kv > best) begin
                       best = kv;
@@ -834,7 +875,7 @@ package xbs_model_pkg;
           end
           1: begin
             for (int o = 0; o < N; o++) begin
-              int i = first_at_or_after(cand[k][o], gptr[k][o]);
+              int i = first_at_or_after(cand[k][o], gptr[o]);
               gv[k][o] = i >= 0;
               gi[k][o] = (i < 0) ? 5'd0 : 5'(i);
               gk[k][o] = cand_key[k][o];
@@ -858,7 +899,7 @@ package xbs_model_pkg;
           end
           default: begin
             for (int i = 0; i < N; i++) begin
-              int o = first_at_or_after(acand[k][i], aptr[k][i]);
+              int o = first_at_or_after(acand[k][i], aptr[i]);
               if (o >= 0) begin
                 acc_v[k][i] = 1;
                 acc_o[k][i] = 5'(o);
@@ -871,17 +912,17 @@ package xbs_model_pkg;
         for (int k = 0; k < K; k++) begin
           for (int i = 0; i < N; i++) begin
             bit keep = acc_v[k][i];
-            // the run with the earlier target slot keeps a VOQ that both accept now
+            // the run with the earlier target slot keeps an input or an output that both accept now
             for (int k2 = 0; k2 < K; k2++)
-              if (k2 != k && offs[k2] > offs[k] && acc_v[k2][i] && acc_o[k2][i] == acc_o[k][i]) keep = 0;
+              if (k2 != k && offs[k2] > offs[k]) begin
+                if (acc_v[k2][i]) keep = 0;
+                for (int i2 = 0; i2 < N; i2++)
+                  if (acc_v[k][i] && acc_v[k2][i2] && acc_o[k2][i2] == acc_o[k][i]) keep = 0;
+              end
             if (keep) begin
               int o = acc_o[k][i];
               mv[k][i] = 1;
               mo[k][i] = 5'(o);
-              if (offs[k] < 4) begin
-                gptr[k][o] = 5'((i + 1) % N);
-                aptr[k][i] = 5'((o + 1) % N);
-              end
             end
           end
         end
@@ -930,6 +971,8 @@ package xbs_model_pkg;
               kept_v[i] = 1;
               kept_o[i] = 5'(o);
               cleared[i] = 1;
+              gptr[o] = 5'((i + 1) % N);
+              aptr[i] = 5'((o + 1) % N);
               pairs_committed++;
             end else if (cv[i])
               pairs_dropped++;
@@ -968,6 +1011,11 @@ package xbs_model_pkg;
           weight[i][kept_o[i]] = 0;
           starved[i][kept_o[i]] = 0;
         end
+      res_v = res_v_next;
+      res_in = res_in_next;
+      res_out = res_out_next;
+      search_out = search_out_next;
+      search_from = search_from_next;
       stale_v = scan_v && lanes_on;
       stale_addr = scan_addr;
       stale = stale_next;

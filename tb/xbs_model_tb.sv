@@ -128,7 +128,7 @@ module xbs_model_tb;
     expect_grants("ignored window", 3, '{12, 16}, 7, 1);
     expect_value("ignored reports", model.reports_ignored, 2);
 
-    // two VOQs on one output: the heavier first, the lighter one dropped at the re-check behind its lock
+    // two VOQs on one output: the heavier first, the lighter one masked until the lock is known, then behind it
     reset_model();
     run_to(9, 2);
     report(2, 5, 6, 3);
@@ -137,7 +137,7 @@ module xbs_model_tb;
     expect_grants("heavy VOQ", 2, '{12, 13, 14}, 5, 3);
     expect_grants("light VOQ", 1, '{15}, 5, 1);
     expect_value("two VOQs committed", model.pairs_committed, 2);
-    expect_value("two VOQs dropped", model.pairs_dropped, 1);
+    expect_value("two VOQs dropped", model.pairs_dropped, 0);
 
     // a tie: the round-robin pointer at 0 picks input 1 first
     reset_model();
