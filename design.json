@@ -60,12 +60,12 @@
     "plusargs": [
       "+test=workload",
       "+test=one_cell",
-      "+test=permutation",
       "+test=ignored_window",
       "+test=starvation",
+      "+test=ties",
+      "+test=starved_voq",
       "+test=unbalanced",
       "+test=core_reset",
-      "+test=reg_reset",
       "+test=bist_pass",
       "+test=bist_fail +sram_fault_port=5 +sram_fault_addr=7 +sram_fault_bit=3 +sram_fault_value=1",
       "+test=bist_faults +sram_fault_mask=bfffffff +sram_fault_addr=20 +sram_fault_bit=2 +sram_fault_value=0 +sram_disturb_port=30 +sram_disturb_addr=9 +sram_disturb_bit=40",

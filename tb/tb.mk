@@ -65,27 +65,27 @@ bench_ones: SHELL := /bin/bash
 bench_ones: $(TB_ONES)
 	$(call tb_each,$(TB_ONES) $$args $(TB_PERIOD) +verilator+rand+reset+1,$(TB_BUILD)/ones/runs)
 
-# runs with overlapping matchings, at two sub-schedulers in a build of its own
-TB_K2 := $(TB_BUILD)/k2/V$(TB_TOP)
-TB_K2_RUNS := +test=one_cell +test=workload +test=starvation
+# runs with overlapping matchings, at two and at three sub-schedulers, each in a build of its own
+TB_K2_RUNS := +test=one_cell +test=workload +test=starvation +test=ties +test=starved_voq
+TB_K3_RUNS := $(TB_K2_RUNS)
 
-# The testbench leaves the design's parameters alone, as sign-off requires, so this build takes a copy of the
-# top whose default is two sub-schedulers.
-TB_K2_TOP := $(TB_BUILD)/k2/xbs.sv
-$(TB_K2_TOP): rtl/xbs.sv
+# The testbench leaves the design's parameters alone, as sign-off requires, so these builds take a copy of the
+# top whose default is two or three sub-schedulers.
+.PRECIOUS: $(TB_BUILD)/k%/xbs.sv
+$(TB_BUILD)/k%/xbs.sv: rtl/xbs.sv
 	@mkdir -p $(@D)
-	sed 's/parameter int SUBSCHEDULERS = 1/parameter int SUBSCHEDULERS = 2/' $< > $@
-	grep -q "parameter int SUBSCHEDULERS = 2" $@
+	sed 's/parameter int SUBSCHEDULERS = 1/parameter int SUBSCHEDULERS = $*/' $< > $@
+	grep -q "parameter int SUBSCHEDULERS = $*" $@
 
-$(TB_K2): $(TB_FILES) $(TB_RTL) rtl/files.f $(TB_K2_TOP)
+$(TB_BUILD)/k%/V$(TB_TOP): $(TB_FILES) $(TB_RTL) rtl/files.f $(TB_BUILD)/k%/xbs.sv
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module $(TB_TOP) \
-		-Mdir $(@D) -o V$(TB_TOP) -j $(TB_JOBS) $(TB_CELLS) $(filter-out rtl/xbs.sv,$(TB_RTL)) $(TB_K2_TOP) $(TB_FILES) \
+		-Mdir $(@D) -o V$(TB_TOP) -j $(TB_JOBS) $(TB_CELLS) $(filter-out rtl/xbs.sv,$(TB_RTL)) $(@D)/xbs.sv $(TB_FILES) \
 		> $(@D)/build.log 2>&1 || { grep -m20 -A4 "%Error" $(@D)/build.log; exit 1; }
 
-bench_k2: SHELL := /bin/bash
-bench_k2: $(TB_K2)
-	$(call tb_each,$(TB_K2) $$args $(TB_PERIOD),$(TB_BUILD)/k2/runs,printf '%s\n' $(TB_K2_RUNS))
+bench_k2 bench_k3: SHELL := /bin/bash
+bench_k2 bench_k3: bench_k%: $(TB_BUILD)/k%/V$(TB_TOP)
+	$(call tb_each,$< $$args $(TB_PERIOD),$(TB_BUILD)/k$*/runs,printf '%s\n' $(TB_K$*_RUNS))
 
 # a VOQ reported after the slot number wraps: about 790,000 cycles, so kept out of design.json
 bench_wrap: $(TB_VERILATOR)
@@ -101,4 +101,4 @@ bench_model:
 	$(TB_BUILD)/model/Vxbs_model_tb > $(TB_BUILD)/model/run.log 2>&1; grep -v "^- " $(TB_BUILD)/model/run.log; \
 		grep -q "^MODEL PASS" $(TB_BUILD)/model/run.log
 
-.PHONY: bench bench_sim bench_ones bench_k2 bench_wrap bench_model
+.PHONY: bench bench_sim bench_ones bench_k2 bench_k3 bench_wrap bench_model

@@ -255,6 +255,9 @@ module xbs_tb;
   int echo_out[N];
   int extra_phase[N], extra_out[N];
   int rr[N];
+  int backlog[N][N], shortest[N][N], longest[N][N];
+  int code_low[N][N], code_high[N][N], drawn_code[N][N];
+  int backlogged[$];
   longint bslot;
   bit ready_before;
   arrival_t scheduled[$];
@@ -276,6 +279,20 @@ module xbs_tb;
   int window_slots, matched_slots, window_pairs;
   int expected_ignored, echoes_sent, extra_sent;
   int packets_granted;
+
+  // ties on one port: the contenders on its other side, in the order of their first-cell grants
+  int tie_port;
+  bit tie_on_input;
+  int tie_cells;
+  int contenders[$];
+  int tie_order[$];
+  longint tie_last;
+
+  // waits of one VOQ from its stamp to its next first-cell grant
+  int watched_in, watched_out;
+  bit watched_armed;
+  int watched_stamp;
+  int wait_bound, waits, longest_wait;
 
   localparam int PAT_UNIFORM = 0;
   localparam int PAT_PERMUTATION = 1;
@@ -318,8 +335,13 @@ module xbs_tb;
     return voq[i][o].size() ? voq[i][o][0] : 0;
   endfunction
 
+  // the queue code of a report, drawn once for each packet where the run sets a range
+  function automatic int code_of(int i, int o);
+    return (code_low[i][o] == 0) ? queue_code(cells[i][o]) : drawn_code[i][o];
+  endfunction
+
   function automatic bit [15:0] lane_of(int i, int o);
-    return {1'b1, 5'(o), 4'(queue_code(cells[i][o])), 6'(head_of(i, o))};
+    return {1'b1, 5'(o), 4'(code_of(i, o)), 6'(head_of(i, o))};
   endfunction
 
   // a report that still describes the packet just granted
@@ -377,7 +399,56 @@ module xbs_tb;
     echoes_sent = 0;
     extra_sent = 0;
     packets_granted = 0;
+    tie_port = -1;
+    watched_in = -1;
+    watched_out = -1;
     report_data = 0;
+  endfunction
+
+  function automatic string order_text(int last);
+    string text = "";
+    for (int n = (tie_order.size() > last) ? tie_order.size() - last : 0; n < tie_order.size(); n++)
+      text = {text, $sformatf(" %0d", tie_order[n])};
+    return text;
+  endfunction
+
+  // every n consecutive first-cell grants of the tied port name each of its n contenders once
+  function automatic void tie_grant(int i, int o);
+    int port = tie_on_input ? i : o;
+    int other = tie_on_input ? o : i;
+    int n = contenders.size();
+    string side = tie_on_input ? "input" : "output";
+    if (port != tie_port) return;
+    tie_order.push_back(other);
+    if (!(other inside {contenders}))
+      fail($sformatf("slot %0d: %s %0d gave a first-cell grant to %0d, which is not a contender", model.slot, side,
+                     port, other));
+    for (int k = 2; k <= n && k <= tie_order.size(); k++)
+      if (tie_order[tie_order.size() - k] == other)
+        fail($sformatf("slot %0d: %s %0d served %0d twice within %0d first-cell grants (order%s)", model.slot, side,
+                       port, other, n, order_text(2 * n)));
+    if (tie_order.size() > 1 && bslot - tie_last != tie_cells)
+      fail($sformatf("slot %0d: %s %0d gave its first-cell grant %0d slots after the last one, expected %0d",
+                     model.slot, side, port, bslot - tie_last, tie_cells));
+    tie_last = bslot;
+  endfunction
+
+  // slot numbers start from zero at the core reset before each case, so they do not wrap within one
+  function automatic void watched_grant();
+    int wait_slots = int'(model.slot) - watched_stamp;
+    if (!watched_armed) return;
+    waits++;
+    if (wait_slots > longest_wait) longest_wait = wait_slots;
+    if (wait_slots > wait_bound)
+      fail($sformatf("slot %0d: VOQ (%0d,%0d) was served %0d slots after its stamp in slot %0d, above the bound of %0d",
+                     model.slot, watched_in, watched_out, wait_slots, watched_stamp, wait_bound));
+    watched_armed = 0;
+  endfunction
+
+  function automatic void check_open_wait();
+    if (watched_armed && int'(model.slot) - watched_stamp > wait_bound)
+      fail($sformatf("slot %0d: VOQ (%0d,%0d) still waits %0d slots after its stamp in slot %0d, above the bound of %0d",
+                     model.slot, watched_in, watched_out, int'(model.slot) - watched_stamp, watched_stamp, wait_bound));
   endfunction
 
   // the grants of a new slot, against the neighbor's own queues
@@ -418,6 +489,9 @@ module xbs_tb;
         served[i][o]++;
         served_slot[i][o] = model.slot;
         packets_granted++;
+        if (code_low[i][o] != 0) drawn_code[i][o] = $urandom_range(code_high[i][o], code_low[i][o]);
+        if (tie_port >= 0) tie_grant(i, o);
+        if (i == watched_in && o == watched_out) watched_grant();
       end else if (!busy[i] || busy_out[i] != o) begin
         fail($sformatf("slot %0d: grant of input %0d to output %0d for a cell that does not exist", model.slot, i, o));
         continue;
@@ -445,6 +519,11 @@ module xbs_tb;
         scheduled.delete(n);
         n--;
       end
+    foreach (backlogged[n]) begin
+      int i = backlogged[n] / N;
+      int o = backlogged[n] % N;
+      while (voq[i][o].size() < backlog[i][o]) add_packet(i, o, $urandom_range(longest[i][o], shortest[i][o]));
+    end
     if (!arrivals_on) return;
     for (int i = 0; i < N; i++) begin
       if ($urandom_range(999999) < int'(1000000.0 * load / mean)) begin
@@ -485,7 +564,7 @@ module xbs_tb;
       for (int n = 0; n < N && pick < 0; n++) begin
         int o = (rr[i] + n) % N;
         if (must_report[i][o]) continue;
-        if (queue_code(cells[i][o]) != last_code[i][o] || head_of(i, o) != last_head[i][o]) pick = o;
+        if (code_of(i, o) != last_code[i][o] || head_of(i, o) != last_head[i][o]) pick = o;
       end
       if (pick >= 0) begin
         planned[i] = 1;
@@ -572,10 +651,15 @@ module xbs_tb;
         continue;
       end
       lanes[16*i +: 16] = lane_of(i, o);
-      last_code[i][o] = queue_code(cells[i][o]);
+      last_code[i][o] = code_of(i, o);
       last_head[i][o] = head_of(i, o);
       must_report[i][o] = 0;
       note_report(i, o);
+      if (i == watched_in && o == watched_out && !watched_armed && last_code[i][o] != 0) begin
+        // ingested in the next slot, which is when the VOQ is armed and stamped
+        watched_armed = 1;
+        watched_stamp = int'(model.slot) + 1;
+      end
       if (extra_reports && model.phase < 11 && $urandom_range(7) == 0) begin
         extra_phase[i] = model.phase + 1;
         extra_out[i] = $urandom_range(N - 1);
@@ -731,6 +815,8 @@ module xbs_tb;
     rst_n = 1;
   endtask
 
+  int subschedulers;
+
   task automatic start_up();
     bit [31:0] id;
     rst_n = 0;
@@ -742,6 +828,7 @@ module xbs_tb;
     read_reg(ID, id);
     if (id[31:2] != ID_BASE[31:2] || id[1:0] == 0) fail($sformatf("ID register reads 0x%08h", id));
     if (model.K != id[1:0]) fail($sformatf("the model runs with K = %0d, ID gives %0d", model.K, id[1:0]));
+    subschedulers = id[1:0];
     $display("xbs_tb: %s, K = %0d, clk period %0.3f ns", test, model.K, period_ns);
   endtask
 
@@ -824,14 +911,15 @@ module xbs_tb;
     if (served[3][7] != 1 || served[4][8] != 1 || served[9][9] != 1 || served[10][9] != 1)
       fail($sformatf("one-cell VOQs served %0d, %0d, %0d and %0d times", served[3][7], served[4][8], served[9][9],
                      served[10][9]));
-    // at phase 6 of slot 25 the matching awaiting commit claims (30,3) alone, so the new run
-    // gives output 11 to the heavier (30,11) and not to (12,11)
+    // at phase 6 of slot 25 the matching awaiting commit still masks input 30, whose counter is loaded only
+    // at phase 8, so output 11 goes to (12,11) and not to the heavier (30,11)
     schedule_packet(23, 30, 3, 1);
     repeat (4) schedule_packet(24, 30, 11, 1);
     schedule_packet(24, 12, 11, 1);
     wait_phase(27, 1);
-    if (served[30][11] != 1 || served[12][11] != 0)
-      fail($sformatf("VOQs (30,11) and (12,11) served %0d and %0d times", served[30][11], served[12][11]));
+    if (served[30][11] != 0 || served[12][11] != 1)
+      fail($sformatf("VOQs (30,11) and (12,11) served %0d and %0d times by slot 27, expected 0 and 1", served[30][11],
+                     served[12][11]));
     report_phase = -1;
     // hot VOQs of one-cell packets arriving at random times
     len_min = 1;
@@ -1064,6 +1152,131 @@ module xbs_tb;
     slots(20);
     for (int i = 16; i <= 20; i++)
       if (served[i][outputs[i]] == 0) fail($sformatf("VOQ (%0d,%0d) was not served after ENABLE", i, outputs[i]));
+  endtask
+
+  // a core reset and empty queues between the parts of a run
+  task automatic restart();
+    core_reset(4);
+    wait_reset_end();
+    foreach (backlogged[n]) begin
+      int i = backlogged[n] / N;
+      int o = backlogged[n] % N;
+      voq[i][o].delete();
+      cells[i][o] = 0;
+      backlog[i][o] = 0;
+      code_low[i][o] = 0;
+    end
+    backlogged.delete();
+    tie_port = -1;
+    watched_in = -1;
+    wait_ready();
+  endtask
+
+  // a VOQ that always holds the given number of packets and is reported with a queue code from a range
+  function automatic void keep_backlog(int i, int o, int packets, int shortest_cells, int longest_cells, int lowest_code,
+                                       int highest_code);
+    backlogged.push_back(i * N + o);
+    backlog[i][o] = packets;
+    shortest[i][o] = shortest_cells;
+    longest[i][o] = longest_cells;
+    code_low[i][o] = lowest_code;
+    code_high[i][o] = highest_code;
+    drawn_code[i][o] = $urandom_range(highest_code, lowest_code);
+  endfunction
+
+  // VOQs of one key and one head length on one port, each alone on its other side
+  task automatic tie_part(bit on_input, int port, int others[$], int cells, bit [15:0] limit);
+    string side = on_input ? "input" : "output";
+    restart();
+    if (limit != 256) write_reg(STARVE_LIMIT, limit);
+    tie_on_input = on_input;
+    tie_cells = cells;
+    contenders = others;
+    tie_order.delete();
+    tie_port = port;
+    foreach (others[n]) begin
+      if (on_input) keep_backlog(port, others[n], 4, cells, cells, 9, 9);
+      else keep_backlog(others[n], port, 4, cells, cells, 9, 9);
+    end
+    slots(110);
+    $display("xbs_tb: %s %0d, %0d contenders, %0d-cell packets, STARVE_LIMIT 0x%04h: %0d first-cell grants,%s", side,
+             port, others.size(), cells, limit, tie_order.size(), order_text(2 * others.size()));
+    if (tie_order.size() < 3 * others.size())
+      fail($sformatf("%s %0d gave %0d first-cell grants to %0d contenders in 110 slots", side, port, tie_order.size(),
+                     others.size()));
+    tie_port = -1;
+  endtask
+
+  // output 30 and input 7, with the guard off and at its reset limit
+  task automatic run_ties();
+    for (int part = 0; part < 9; part++) begin
+      bit on_input = part >= 5;
+      int cells = 6;
+      bit [15:0] limit = 16'hFFFF;
+      int others[$];
+      case (part)
+        0: others = '{2, 11};
+        1: others = '{2, 11, 19, 27};
+        2: begin
+          others = '{2, 11};
+          limit = 256;
+        end
+        3: begin
+          others = '{2, 11, 19, 27};
+          limit = 256;
+        end
+        4: begin
+          others = '{3, 8, 13};
+          cells = 2;
+        end
+        5: others = '{3, 20};
+        6: others = '{3, 12, 20, 29};
+        7: begin
+          others = '{3, 20};
+          limit = 256;
+        end
+        default: begin
+          others = '{3, 12, 20, 29};
+          limit = 256;
+        end
+      endcase
+      tie_part(on_input, on_input ? 7 : 30, others, cells, limit);
+    end
+    read_counters();
+  endtask
+
+  // VOQ (5,9) with one one-cell packet at a time and the lightest key, behind backlogged VOQs on input 5 and on
+  // output 9 that can all starve too
+  task automatic starved_part(bit [15:0] limit, int longest_cells, int rounds);
+    int first_stamp;
+    restart();
+    if (limit != 256) write_reg(STARVE_LIMIT, limit);
+    for (int o = 0; o < N; o++) if (o != 9) keep_backlog(5, o, 3, 1, longest_cells, 7, 9);
+    for (int i = 0; i < N; i++) if (i != 5) keep_backlog(i, 9, 3, 1, longest_cells, 7, 9);
+    // S counts the other VOQs, every one of which can starve too
+    wait_bound = limit + 6 + (backlogged.size() + 2) * (longest_cells + 2 * subschedulers + 7);
+    keep_backlog(5, 9, 1, 1, 1, 1, 1);
+    waits = 0;
+    longest_wait = 0;
+    watched_armed = 0;
+    watched_in = 5;
+    watched_out = 9;
+    do slots(1); while (!watched_armed);
+    first_stamp = watched_stamp;
+    while (int'(model.slot) - first_stamp <= rounds * wait_bound + 50) begin
+      slots(1);
+      check_open_wait();
+    end
+    $display("xbs_tb: VOQ (5,9) at STARVE_LIMIT %0d, packets of 1 to %0d cells: %0d waits, longest %0d slots, bound %0d",
+             limit, longest_cells, waits, longest_wait, wait_bound);
+    watched_in = -1;
+  endtask
+
+  // At STARVE_LIMIT 0 the case runs for two bounds, so that a grant that comes early by chance still leaves a
+  // whole bound after it.
+  task automatic run_starved_voq();
+    for (int part = 0; part < 2; part++) starved_part(part ? 16'd0 : 16'd256, part ? 8 : 32, part + 1);
+    read_counters();
   endtask
 
   task automatic run_unbalanced();
@@ -1585,17 +1798,23 @@ module xbs_tb;
     wait_ready();
     case (test)
       "workload": run_workload();
-      "one_cell": run_one_cell();
-      "permutation": run_permutation();
+      "one_cell": begin
+        run_one_cell();
+        run_permutation();
+      end
       "ignored_window": run_ignored_window();
       "starvation": run_starvation();
       "unbalanced": run_unbalanced();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_reg_reset();
+      end
       "bist_pass": run_bist_pass();
       "bist_fail": run_bist_fail();
       "bist_faults": run_bist_faults();
       "registers": run_registers();
+      "ties": run_ties();
+      "starved_voq": run_starved_voq();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test));
     endcase
