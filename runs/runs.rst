@@ -188,7 +188,7 @@ Known weaknesses of the flow
 
 The block's own limitations, as the chip sees them, are listed in the integration notes. These concern how the layout is made.
 
-- The flow's own timer read setup 2.2 ps worse than sign-off on the same layout and parasitics in run 12 (-0.7 ps against +1.5 ps), and 0.1 ps worse in run 16 (+7.4 ps against +7.5 ps), so the slack gate of `make ci` allows 3 ps.
+- The flow's own timer read setup 2.2 ps worse than sign-off on the same layout and parasitics in run 12 (-0.7 ps against +1.5 ps), and 0.1 ps worse in run 16 (+7.4 ps against +7.5 ps). The slack gate of `make ci` passes only 0 ps or more, so a layout that the flow's timer reads negative needs its row in signoff/pending even where sign-off would pass it.
 - The place and route tool's own extraction reads hold on the register port's scan inputs up to 11 ps better than OpenROAD's extractor, which sign-off uses (run 10). Only the second repair reads OpenROAD's parasitics, and it adds 531 hold buffers (run 12).
 - `scan_en` is a constant in every mode, and the flow's timer gives a constant net no slew. Only the second repair, which frees it from its case, sees slew on the scan enable's tree (run 10).
 - The request and accept stages' launch and capture registers lie up to 120 um apart, so their clock paths part at the root, and the 5% derate on both branches and the libraries' smaller early pin capacitance cost them 35 to 50 ps of skew, of which the reconvergence credit returns about 10 ps. No setting of the tree builder changed that (run 16). The tree of run 16 also clocks the accept stage's capture registers up to 22 ps early without derates.
