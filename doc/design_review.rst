@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - high
      - Commit disarmed the VOQ and only the end of the lock re-armed it, so a backlogged VOQ of one-cell packets cost L + K + 2 slots a packet (6.4 pairs per slot at K = 2).
      - A report presented after the first-cell slot re-arms the VOQ while the pair is still locked. The specification states the bound: one packet every four slots on one VOQ.
-     - runs `permutation` and `workload` (pairs per slot)
+     - runs `one_cell` (its permutation part) and `workload` (pairs per slot)
    * - R3
      - high
      - A report presented in the last slot of a lock, or in the commit slot, still showed the packet in service, and armed an empty VOQ after the lock.
@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - high
      - A start bit left at 1 fired BIST after a reset of one domain alone, and a one-cycle core event was lost between `reg_clk` edges.
      - Configuration, counters and BIST control live in the core domain. Accesses cross by a four-phase handshake of levels, and each side waits to see the other idle after its own reset.
-     - runs `reg_reset` and `core_reset`
+     - run `core_reset` (core resets, then register-port resets)
    * - R8
      - high
      - A row of 16 facing pairs with 12 um channels is 193.3 um wide, wider than a 60% core at 1.6:1.

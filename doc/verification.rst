@@ -10,7 +10,7 @@ The RTL is simulated as the design is built, with one sub-scheduler. The model r
 Runs
 ----
 
-Each run is one line of plusargs in design.json. Sign-off allows twelve runs, whose time together must stay within 40 seconds. In Verilator the twelve take about 12 seconds, of which `starved_voq` takes five.
+Each run is one line of plusargs in design.json. Sign-off allows twelve runs, whose time together must stay within 40 seconds. In Verilator the twelve take about 13 seconds, of which `starved_voq` takes six.
 
 ==================  ==========================================================================================
 run                 contents
