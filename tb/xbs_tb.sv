@@ -1041,7 +1041,24 @@ module xbs_tb;
     drain_traffic();
     starve_recheck();
     starve_bound();
+    starve_off();
     read_counters();
+  endtask
+
+  // VOQs armed on every input and left waiting with the guard off
+  task automatic starve_off();
+    bit [31:0] marks_before, marks_after;
+    write_reg(CTRL, 0);
+    write_reg(STARVE_LIMIT, 16'hFFFF);
+    read_reg(STARVED_MARKS, marks_before);
+    for (int i = 0; i < N; i++) add_packet(i, (i + 5) % N, 1);
+    slots(12);
+    read_reg(STARVED_MARKS, marks_after);
+    if (marks_after != marks_before)
+      fail($sformatf("STARVED_MARKS went from %0d to %0d with STARVE_LIMIT 0xFFFF", marks_before, marks_after));
+
+    write_reg(CTRL, 1);
+    drain_traffic();
   endtask
 
   // the age test and the mark fall in two cycles, and the entry must be armed and unclaimed in both
