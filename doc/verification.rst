@@ -18,7 +18,7 @@ run                 contents
 `workload`          uniform traffic at full load with packets of 1 to 6 cells, second reports in a slot and stale echoes inside the ignored window; prints the pairs and matchings per slot
 `one_cell`          one-cell VOQs accepted by two runs in one cycle, an input masked by the matching awaiting commit, hot one-cell VOQs, then a permutation of one-cell packets, which must give between 7.9 and 8 pairs per slot
 `ignored_window`    reports in the slot of a first-cell grant and the slot before, then random traffic with stale echoes; REPORTS_IGNORED must equal the neighbor's count
-`starvation`        a light VOQ behind 12 heavy starved ones, VOQs armed after a long idle time, VOQs stale only while a run or the commit holds them, the age test and mark with the entry emptied, armed or accepted between them, an age test in phase 0 just after the slot number changes, and a STARVE_LIMIT write that takes effect between two age tests of one slot
+`starvation`        a light VOQ behind 12 heavy starved ones, VOQs armed after a long idle time, VOQs stale only while a run or the commit holds them, the age test and mark with the entry emptied, armed or accepted between them, an age test in phase 0 just after the slot number changes, a STARVE_LIMIT write that takes effect between two age tests of one slot, and VOQs on every input left waiting with STARVE_LIMIT 0xFFFF, which must not be marked
 `ties`              VOQs of equal key on output 30 (inputs 2 and 11, then 2, 11, 19 and 27, with 6-cell packets, at STARVE_LIMIT 0xFFFF and 256, and inputs 3, 8 and 13 with 2-cell packets) and on input 7 (outputs 3 and 20, then 3, 12, 20 and 29, at both limits), each case after a core reset. Every n consecutive first-cell grants of the port must serve each of its n contenders once, one packet length apart
 `starved_voq`       VOQ (5,9) with one one-cell packet at a time and queue code 1, behind backlogged VOQs from input 5 to the 31 other outputs and from the 31 other inputs to output 9 (queue codes 7 to 9), at STARVE_LIMIT 256 with packets of 1 to 32 cells and at 0 with 1 to 8 cells. Every wait of (5,9), the last one still open included, must stay within the starvation bound below
 `unbalanced`        60% of each input's traffic to its own output
@@ -60,18 +60,17 @@ Sign-off measures line and branch coverage of the RTL over all runs, and draws m
 ================  ==================  =====  ===================================================================
 figure            result              bar    run
 ================  ==================  =====  ===================================================================
-lines             506 of 506, 100%    90%    whole sign-off run 13, commit be292d8
-branches          207 of 207, 100%    90%    same run
-mutants, all      27 of 30            26     whole sign-off run 13, commit be292d8
-mutants, control  20 of 20, 1 hung    14     same run
+lines             568 of 568, 100%    90%    sign-off's function checks of run 17, commit a483532
+branches          229 of 229, 100%    90%    same run
+mutants, all      28 of 30            26     same run
+mutants, control  20 of 20            14     same run
 ================  ==================  =====  ===================================================================
 
 Two branches are excluded in signoff/xbs.toml, because one sub-scheduler never takes them: the count-up of the slot counter modulo K, and the unreduced run offset of the sub-scheduler. Without the exclusions these two are the only branches left uncovered.
 
-Three mutants survive, and no test can catch them in simulation:
+Two mutants survive, and no test can catch them in simulation:
 
 - The clock of the request register of one output inverted. Its inputs are registers that hold through the whole cycle, so it captures the same value half a cycle early.
 - The commit register's claim removed from the age test in phase 7. The mark in phase 8 checks the same claim, because the commit register holds its value through both phases.
-- The commit register's claim removed from the mark in phases 7 and 8. A VOQ in the commit register in phase 7 was held by the run in phase 6, when its age was tested, and in phase 8 the age test of phase 7 has already excluded it.
 
-On the RTL of commit cf3c2eb sign-off's draw changed with the lane's new lines (mutants 27 of 30, control 19 of 20, run 16). The three above survive again, and a fourth does, which a test could catch: the starvation guard's disable (STARVE_LIMIT at 0xFFFF) stuck off in the age test of one lane. No testbench run writes 0xFFFF while a VOQ is older than the limit. The testbench is locked as released, so that run is not yet added, and this survivor is a known miss.
+The whole sign-off of run 17 (commit bc12757) drew the same mutants and left a third alive: the guard's disable (STARVE_LIMIT 0xFFFF) stuck off in the age test of lane 1. Run `starvation` now arms a VOQ on every input with the limit at 0xFFFF and ENABLE cleared, and fails if STARVED_MARKS moves in 12 slots, which catches it (commit a483532).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. From run 07 on, extraction counts the kit's via resistances and the fast corner reads its own parasitics, which makes routed figures worse than before by a few picoseconds. DRC is the count of the router's own check. runs/signoff.csv holds the figures that the sign-off command wrote with `--record` for the latest whole sign-off run, now run 15's (the same figures as run 13's), against which a later whole run compares its own. Area is the standard-cell and SRAM area of the synthesized netlist.
+Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 24 ps setup uncertainty, in the `func` mode (`bist` gave the same figures in every run), from the flow's own reports of the last stage reached, with estimated parasitics before detailed routing and extracted ones after it. Hold is the worse of the two corners, with ideal clocks until the clock tree is built. From run 07 on, extraction counts the kit's via resistances and the fast corner reads its own parasitics, which makes routed figures worse than before by a few picoseconds. DRC is the count of the router's own check. runs/signoff.csv holds the figures that the sign-off command wrote with `--record` for the latest whole sign-off run, now run 17's, against which a later whole run compares its own. Area is the standard-cell and SRAM area of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,17 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0
      - +5.0
      - 1 track at global route, none after detailed routing
+     - 0
+   * - `17-matching-k1 <17-matching-k1.rst>`_
+     - bc12757
+     - 1
+     - the matching repair laid out from synthesis to GDS, the views, whole sign-off with --record, own checks
+     - 126,216
+     - 17,360
+     - +12.1 (sign-off +18.6)
+     - 0
+     - +3.9 (sign-off +2.0)
+     - none
      - 0
 
 Known weaknesses of the flow
