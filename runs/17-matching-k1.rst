@@ -175,8 +175,8 @@ Not done
 - No release was made. The whole sign-off ran once, without `--release`, on commit bc12757. The
   testbench check that commit a483532 added ran only through sign-off's function checks (lock, design,
   bench, mutants, coverage).
-- `make bench_sim` and `make bench_wrap` were not run on this RTL. `make bench_ones` (12 of 12 on commit
-  a483532), `make bench_k2` and `make bench_k3` were, and pass.
+- The other bench targets ran on commit a483532 after sign-off and pass: `make bench_ones` and
+  `make bench_sim` (each 12 of 12), `make bench_wrap`, `make bench_k2` and `make bench_k3`.
 - With ideal drivers the report inputs miss hold by 2.5 ps at FF. The integration notes give the
   neighbor's part.
 - The skew of the request and accept stages' gated capture registers against their launch registers
